@@ -382,7 +382,18 @@ foreach layer {M6 M7} {
   }
 }
 report_line "corridor blockages on M6 and M7: [llength $corridor_blockages]"
+# The router still reads the guides of a special net and stops on them, so the trunks'
+# guides are kept aside until their turn.
+set trunk_guides [dict create]
 foreach net $trunks {
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set trunk_guides [$net getName] $saved
+  $net clearGuides
   $net setSpecial
 }
 detailed_route -output_drc $out_dir/reports/5_6_reroute_others_drc.rpt -verbose 1
@@ -393,6 +404,12 @@ foreach blockage $corridor_blockages {
 }
 foreach net $trunks {
   $net clearSpecial
+  foreach saved [dict get $trunk_guides [$net getName]] {
+    lassign $saved layer via_layer x1 y1 x2 y2 congested connected jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsConnectedToTerm $connected
+    $guide setIsJumper $jumper
+  }
 }
 detailed_route -output_drc $out_dir/reports/5_6_reroute_drc.rpt -verbose 1
 if {![design_is_routed]} {
