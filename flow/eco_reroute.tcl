@@ -193,13 +193,14 @@ report_line "routing blockages beside the pins: [llength $blockages]"
 # the worst clock-net slew (76.7 ps at clock_core_tap_lane3/A) on one of them: the east
 # half's second driver reaches the lane 3 tap with 27 um of its 131 um on M4. Its global
 # route guides are on M6 and M7 apart from the pin cells, so the detailed router left them
-# where the M6 tracks of the guide were already taken by feed-through and signal wires. The
-# trunks are routed last here, into corridors that the other nets leave free: every other
-# net with M6 or M7 metal in a trunk guide on those layers is routed again with the guides
-# blocked, while the trunk nets are marked special, which the router leaves alone. The
-# blockages are then removed and the trunk nets routed among the other nets.
-# Routed together, the detailed router keeps a trunk's 72 nm spacing to the nets beside it,
-# which it does not do for a trunk that it leaves in place.
+# where the M6 tracks of the guide were already taken by feed-through and signal wires.
+# Here every other net with M6 or M7 metal in a trunk guide on those layers gets a new
+# global route with those guides blocked, so that it leaves them free, and is then routed
+# again together with the trunks, which keep their guides. Routed together, the detailed
+# router keeps a trunk's 72 nm spacing to the nets beside it, which it does not do for a
+# trunk that it leaves in place. Marking the trunks special and routing them in a second
+# pass was tried first, and the router stopped in its third iteration with DRT-1231 on a
+# flop's scan enable pin.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks {}
 foreach net [$block getNets] {
@@ -348,21 +349,9 @@ set occupants [corridor_nets]
 report_line "trunk guide boxes on M6 and M7: [llength $corridors], other nets with metal in them: [llength $occupants]"
 
 # Global route
-set reroute [lsort -unique [concat [dict keys $before] $occupants [lmap net $trunks {$net getName}]]]
-report_line "fourth round reroutes [llength $reroute] nets, [llength $trunks] of them trunk nets"
-global_route -start_incremental
-foreach name $reroute {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_6_reroute_congestion.rpt
-
-# Other nets first
-# The corridors come from the trunks' new guides. A corridor box that holds a block pin
-# stays open for that pin.
-corridor_index
+# The blockages over the corridors come before the router's grid is built, so that their
+# capacity is taken out for the other nets. A corridor box that holds a block pin stays
+# open for that pin.
 set corridor_blockages {}
 foreach layer {M6 M7} {
   set shape [odb::newSetFromRect 0 0 0 0]
@@ -382,33 +371,26 @@ foreach layer {M6 M7} {
   }
 }
 report_line "corridor blockages on M6 and M7: [llength $corridor_blockages]"
-# The router still reads the guides of a special net and stops on them, so the trunks'
-# guides are kept aside until their turn.
-set trunk_guides [dict create]
-foreach net $trunks {
-  set saved {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  dict set trunk_guides [$net getName] $saved
-  $net clearGuides
-  $net setSpecial
-}
-detailed_route -output_drc $out_dir/reports/5_6_reroute_others_drc.rpt -verbose 1
 
-# Trunks last
+set reroute [lsort -unique [concat [dict keys $before] $occupants]]
+report_line "fourth round reroutes [llength $reroute] nets with new guides and [llength $trunks] trunk nets on their own guides"
+global_route -start_incremental
+foreach name $reroute {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_6_reroute_congestion.rpt
 foreach blockage $corridor_blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# Detailed route
 foreach net $trunks {
-  $net clearSpecial
-  foreach saved [dict get $trunk_guides [$net getName]] {
-    lassign $saved layer via_layer x1 y1 x2 y2 congested connected jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsConnectedToTerm $connected
-    $guide setIsJumper $jumper
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 detailed_route -output_drc $out_dir/reports/5_6_reroute_drc.rpt -verbose 1
