@@ -105,13 +105,13 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_COMMON) \
 	$(OPENROAD) flow/clock_tree.tcl > $(FLOW_OUT)/4_cts.log 2>&1 || (tail -20 $(FLOW_OUT)/4_cts.log; exit 1)
 
 # Routing
-.PHONY: global-route route eco eco-hold eco-slew eco-reroute finish gds
+.PHONY: global-route route eco eco-hold eco-slew eco-pins finish gds
 global-route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco-hold: $(FLOW_OUT)/5_4_hold.odb
 eco-slew: $(FLOW_OUT)/5_5_slew.odb
-eco-reroute: $(FLOW_OUT)/5_6_reroute.odb
+eco-pins: $(FLOW_OUT)/5_6_pins.odb
 finish gds: $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_COMMON) \
@@ -142,12 +142,12 @@ $(FLOW_OUT)/5_5_slew.odb: $(FLOW_COMMON) \
 
 $(FLOW_OUT)/5_5_slew.spef: $(FLOW_OUT)/5_5_slew.odb
 
-$(FLOW_OUT)/5_6_reroute.odb: $(FLOW_COMMON) \
-		$(call stamps,flow/eco_reroute.tcl $(SDC_FILES) $(FLOW_OUT)/5_5_slew.odb $(FLOW_OUT)/5_5_slew.spef)
-	$(OPENROAD) flow/eco_reroute.tcl > $(FLOW_OUT)/5_6_reroute.log 2>&1 || (tail -20 $(FLOW_OUT)/5_6_reroute.log; exit 1)
+$(FLOW_OUT)/5_6_pins.odb: $(FLOW_COMMON) \
+		$(call stamps,flow/eco_pins.tcl $(SDC_FILES) $(FLOW_OUT)/5_5_slew.odb $(FLOW_OUT)/5_5_slew.spef)
+	$(OPENROAD) flow/eco_pins.tcl > $(FLOW_OUT)/5_6_pins.log 2>&1 || (tail -20 $(FLOW_OUT)/5_6_pins.log; exit 1)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_COMMON) \
-		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_6_reroute.odb)
+		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_6_pins.odb)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/6_final.log; exit 1)
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
