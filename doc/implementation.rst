@@ -122,9 +122,13 @@ Clocks
 ``core_clk`` enters at the south centre. A root buffer at its pin drives an H-tree of our own
 on M6 and M7 to six taps: one in each lane strip at the mean position of the lane's
 registers, one for the converter and one for the port gate and the ungated registers. Every
-clock net above the leaf buffers has a rule of double spacing on M6 and M7, and global
-routing keeps those nets to the two layers. The width stays at the minimum, because the
-deck forbids M6 and M7 wires whose width is an even multiple of it. Each lane and the
+clock net above the leaf buffers has a rule of triple width (96 nm) and double spacing on M6
+and M7, and global routing keeps those nets to the two layers. Triple width cuts the
+trunks' resistance to a third; double width is not allowed, because the deck forbids M6
+and M7 wires whose width is an even multiple of the minimum. The detailed router still
+takes 42 of the 164 trunk nets below M6 for a few microns. On the two nets examined
+that wire lies under M9 strap columns, where the supply via stacks put an M6 and M7 pad
+at every rail (``runs/pin-access.rst``). This stays an open item. Each lane and the
 converter have their own clock gate, moved to its tap, and the dispatcher's and output
 FIFO's port registers sit behind a gate of their own at the same depth, so that port
 registers stay within 55 ps of the mean arrival. Below the taps the tree builder makes the
@@ -192,9 +196,26 @@ The port budgets count from the mean clock arrival at the registers: an ``s_axis
 leaves 1,111 - 500 - 33 = 578 ps for the wire to the first register, and ``m_axis``
 1,111 - 445 - 33 = 633 ps from the last register.
 
-On the final database (``runs/first-full-pass.rst``), with extracted parasitics, sign-off's
-worst setup slack is +14.3 ps (``s_axis_tvalid`` into the dispatcher at SS) and its worst
-hold slack +11.3 ps (a scan path at FF), over both modes and all three corners.
+On the release 1.1 database (``runs/pin-access.rst``), with extracted parasitics, sign-off's
+worst setup slack is +16.0 ps (``s_axis_tvalid`` into the dispatcher at SS) and its worst
+hold slack +12.0 ps (a scan path at FF), over both modes and all three corners.
+
+Routing and ECO rounds
+----------------------
+
+Global and detailed routing (``flow/global_route.tcl``, ``flow/detail_route.tcl``) are
+followed by four ECO rounds on the routed and extracted database, each a script and a
+stage of its own. The first (``flow/eco.tcl``) gives a second driver to clock nets over
+45 ps at SS and repairs slew, setup and hold. The second (``flow/eco_hold.tcl``) repairs
+hold on the first round's extraction and routes every trunk net again at the 72 nm
+wide-wire spacing. The third (``flow/eco_slew.tcl``) puts a buffer beside each
+feed-through flop whose output net is over 90 ps (``runs/slew-eco.rst``). The fourth
+(``flow/eco_pins.tcl``) keeps other nets' wires off the tracks beside every edge pin, so
+that the LEF abstract can leave each pin open by the wide-shape spacing. The second, third
+and fourth rounds route all trunk nets again with the nets that they change, because the
+detailed router does not keep a trunk's spacing rule towards a trunk that it leaves in
+place. New cells are
+legalized with every existing cell locked.
 
 Hand-off
 --------

@@ -7,12 +7,9 @@ and 1,496 signal pins on M4, M5 and M6 at its edges. Signals inside the block us
 M7, M8 carries supply ties and M9 the supply straps. These notes give what the SoC top
 needs to place, connect, clock, constrain and power it.
 
-The clock arrivals, port skew and IR figures below come from the release database
-(``runs/release.rst``). The tables of model against flat timing, the SDC example and the
-read-back counts were taken by ``make handoff`` on the database of commit 4af065b, read at
-commit c1db8ef; ``make handoff`` on the release database passed nine of its ten read-backs
-(the LEF check, `Read-back results`_), and `Figures to refresh`_ lists what was not copied
-over from it.
+Every figure below comes from the release 1.1 database (``runs/pin-access.rst``), and
+the tables of model against flat timing, the SDC example and the read-back counts from
+``make handoff`` on it, run at commit 0019402, whose flow files are those of the release.
 
 Views
 -----
@@ -84,8 +81,9 @@ wider on either side, which is the spacing of a minimum wire to a wide shape on 
 layers. On M9 the obstruction leaves each supply
 strap free with 1.0 um all round, the wide-metal spacing of M9. ``flow/handoff.tcl``
 checks every wire, via and supply shape of the database against the openings, and keeps
-any shape of another net blocked, so that an opening never hides block metal. On the
-present database no shape had to be kept. M8 holds the block's supply ties (0.144 um in
+any shape of another net blocked, so that an opening never hides block metal. The fourth
+ECO round (``flow/eco_pins.tcl``) keeps other nets' wires out of these openings, and on
+the release 1.1 database no shape had to be kept. M8 holds the block's supply ties (0.144 um in
 every row middle, VDD and VSS in turn) and must not be used by the top over the block.
 The top connects to the M9 straps from above, through V9.
 
@@ -215,50 +213,50 @@ synchronized.
      - Reference register, early to late
      - Model, ``min_`` to ``max_clock_tree_path``
    * - ``core_clk``, SS
-     - 271.4
-     - 259.8
-     - 244.5 to 298.3
-     - 221.7 to 321.2
+     - 290.2
+     - 285.5
+     - 263.7 to 316.9
+     - 244.3 to 350.9
    * - ``core_clk``, TT
-     - 204.2
-     - 194.4
-     - 188.0 to 220.5
-     - 163.9 to 245.1
+     - 221.7
+     - 215.6
+     - 205.2 to 238.2
+     - 181.5 to 265.7
    * - ``core_clk``, FF
-     - 170.4
-     - 161.2
-     - 157.1 to 183.6
-     - 133.1 to 210.2
+     - 186.0
+     - 179.2
+     - 172.3 to 199.7
+     - 150.8 to 225.4
    * - ``fabric_clk``, SS
-     - 233.6
-     - 233.5
-     - 220.8 to 266.6
-     - 192.9 to 271.3
+     - 267.9
+     - 267.8
+     - 244.9 to 293.0
+     - 232.0 to 314.0
    * - ``fabric_clk``, TT
-     - 175.7
-     - 175.6
-     - 167.6 to 194.7
-     - 144.3 to 199.4
+     - 202.6
+     - 202.5
+     - 188.1 to 217.1
+     - 175.7 to 226.1
    * - ``fabric_clk``, FF
-     - 145.7
-     - 145.7
-     - 137.7 to 158.9
-     - 120.8 to 165.8
+     - 168.5
+     - 168.5
+     - 155.7 to 179.2
+     - 148.4 to 184.8
 
 The mean over all registers is the reference of the budgets (sign-off's
 ``mean_clock_arrival``). The port registers are those on the worst path of each port, and
-their mean is within 12 ps of it. The reference register is the one that the sign-off SDC
+their mean is within 7 ps of it. The reference register is the one that the sign-off SDC
 counts from, and its early and late arrival carry the 5% OCV derates. These figures
 include the SDC's BUFx4 driving the clock pin. The timing models count from an ideal edge
 at the pin instead, since the top times its own clock buffer up to the pin.
 
 To balance the top, we suggest giving the block's clock pin an edge that leads the top's
-registers that talk to the block by the mean arrival, 289 ps for ``core_clk`` and 268 ps
-for ``fabric_clk`` at SS (221 and 203 at TT, 185 and 169 at FF). A top built by the same
+registers that talk to the block by the mean arrival, 290 ps for ``core_clk`` and 268 ps
+for ``fabric_clk`` at SS (222 and 203 at TT, 186 and 168 at FF). A top built by the same
 tree builder as its own registers sees this through the timing models, which give the
 latency as ``min_`` and ``max_clock_tree_path``. Inside the block, the registers on port
 paths are within 55 ps (``core_clk``) and 83 ps (``fabric_clk``) of the mean by
-construction, and ``make check-clock`` measured 29.0 and 24.3 ps at SS on the release
+construction, and ``make check-clock`` measured 28.7 and 24.0 ps at SS on the release 1.1
 database.
 
 Timing models
@@ -277,7 +275,7 @@ ports. ``ahb_htrans[0]`` is unread by design, and ``m_axis_tdata[127:116]`` are 
 database with the SPEF of the same corner and the sign-off SDC, per port group. Setup and
 hold are the worst constraint against the edge at the clock pin, and clock-to-output is
 taken at the SDC's 4 fF load. The flat figures include the derates, the uncertainty and the
-clock pin's driving cell, so setup, hold and late clock-to-output come out 20 to 70 ps
+clock pin's driving cell, so setup, hold and late clock-to-output come out 20 to 80 ps
 above the model's. All three corners are in ``reports/model_vs_flat.txt``.
 
 .. list-table:: Models against the flat block at SS (ps)
@@ -289,55 +287,55 @@ above the model's. All three corners are in ``reports/model_vs_flat.txt``.
      - Clock-to-output late, model / flat
      - Clock-to-output early, model / flat
    * - ``s_axis`` inputs (146)
-     - 230.4 / 298.4
-     - 172.2 / 210.6
+     - 207.1 / 278.1
+     - 159.0 / 201.7
      -
      -
    * - ``m_axis_tready``
-     - 174.1 / 240.9
-     - 143.8 / 185.2
+     - 207.8 / 279.4
+     - 118.5 / 165.6
      -
      -
-   * - ``ahb`` inputs (55 read)
-     - 92.3 / 168.6
-     - 128.5 / 170.6
+   * - ``ahb`` inputs (56)
+     - 91.0 / 169.8
+     - 146.5 / 189.7
      -
      -
    * - ``npu_in`` (544)
-     - -25.6 / 38.5
-     - 132.9 / 170.3
+     - -19.8 / 49.4
+     - 137.0 / 179.2
      -
      -
    * - ``scan_in``, core / fabric
-     - -65.0 / -6.7, -50.6 / 11.7
-     - 164.8 / 206.4, 100.7 / 140.6
+     - -45.8 / 15.1, -82.4 / -16.7
+     - 138.5 / 184.5, 139.1 / 180.9
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 720.0 / 766.1
-     - 717.4 / 436.8
+     - 753.3 / 802.6
+     - 749.4 / 428.1
    * - ``m_axis`` outputs (121 driven)
      -
      -
-     - 619.6 / 661.3
-     - 393.6 / 349.2
+     - 599.1 / 640.3
+     - 414.3 / 369.1
    * - ``ahb`` outputs (34)
      -
      -
-     - 463.1 / 503.9
-     - 384.2 / 348.1
+     - 479.8 / 521.1
+     - 400.5 / 364.0
    * - ``npu_out`` (544)
      -
      -
-     - 542.8 / 599.9
-     - 370.2 / 335.8
+     - 571.7 / 627.0
+     - 399.8 / 364.8
    * - ``scan_out``, core / fabric
      -
      -
-     - 767.9 / 816.6, 569.4 / 611.5
-     - 384.9 / 341.7, 538.3 / 486.2
+     - 815.7 / 867.9, 602.6 / 648.3
+     - 413.7 / 370.5, 590.8 / 537.1
 
 .. list-table:: Models against the flat block at FF (ps)
    :header-rows: 1
@@ -346,44 +344,44 @@ above the model's. All three corners are in ``reports/model_vs_flat.txt``.
      - Hold, model / flat
      - Clock-to-output early, model / flat
    * - ``s_axis`` inputs
-     - 115.6 / 137.5
+     - 112.4 / 137.0
      -
    * - ``m_axis_tready``
-     - 105.6 / 129.5
+     - 96.7 / 122.7
      -
    * - ``ahb`` inputs
-     - 95.2 / 119.6
+     - 106.1 / 131.1
      -
    * - ``npu_in``
-     - 100.3 / 122.5
+     - 110.5 / 134.9
      -
    * - ``scan_in``, core / fabric
-     - 113.8 / 136.7, 74.7 / 98.3
+     - 108.5 / 133.2, 99.7 / 124.4
      -
    * - ``s_axis_tready``
      -
-     - 404.3 / 246.6
+     - 424.7 / 252.6
    * - ``m_axis`` outputs
      -
-     - 228.6 / 210.2
+     - 241.1 / 222.6
    * - ``ahb`` outputs
      -
-     - 217.4 / 204.8
+     - 229.0 / 215.9
    * - ``npu_out``
      -
-     - 209.2 / 197.5
+     - 230.8 / 218.3
    * - ``scan_out``, core / fabric
      -
-     - 220.0 / 202.9, 304.9 / 285.7
+     - 239.7 / 222.2, 336.5 / 316.8
 
 Note that a model has one clock-to-output arc for each output, the longest path, and it
 serves for hold as well. Where an output also has a much shorter path, the top's hold
 check against the model is optimistic. ``s_axis_tready`` is the case here: its earliest
-change comes 436.8 ps after the edge at SS in flat timing (246.6 at FF), but 717.4 ps
-(404.3) in the model. For the other output groups the early figures differ by at most
-52 ps at SS and 20 ps at FF. For hold at the top we recommend flat timing with
+change comes 428.1 ps after the edge at SS in flat timing (252.6 at FF), but 749.4 ps
+(424.7) in the model. For the other output groups the early figures differ by at most
+54 ps at SS and 20 ps at FF. For hold at the top we recommend flat timing with
 ``geometry_decoder.v`` and the SPEF, or else those differences as hold margin against the
-model (281 ps at SS and 158 ps at FF on ``s_axis_tready``).
+model (321 ps at SS and 172 ps at FF on ``s_axis_tready``).
 
 None of the port paths starts or ends at an SRAM (the first and last sequential cells of
 every port are flops), so these figures do not rest on the SRAM views. The block's
@@ -393,7 +391,7 @@ not model`_).
 Parasitics
 ----------
 
-``geometry_decoder_SS.spef`` and ``_FF.spef`` hold 72,625 nets each, every signal net
+``geometry_decoder_SS.spef`` and ``_FF.spef`` hold 76,157 nets each, every signal net
 that joins two or more terminals, with the platform's via resistance. ASAP7 has one
 extraction rule set, so the two files come from the same rules and differ only in the
 session that wrote them. They are byte for byte the same apart from the date. A top that
@@ -415,10 +413,10 @@ and writes the same constraints with numbers, one file for each mode and corner.
 line says that it is generated and by which script. The exceptions keep their comments,
 so each one carries its reason. For example, at SS the ``s_axis`` inputs read::
 
-   set_input_delay -clock core_clk -max 798.34 [get_ports {s_axis_tdata[*] ...}]
-   set_input_delay -clock core_clk -min 244.51 [get_ports {s_axis_tdata[*] ...}]
+   set_input_delay -clock core_clk -max 816.9 [get_ports {s_axis_tdata[*] ...}]
+   set_input_delay -clock core_clk -min 263.65 [get_ports {s_axis_tdata[*] ...}]
 
-that is the 500 ps budget plus the reference register's late arrival (298.34 ps), and
+that is the 500 ps budget plus the reference register's late arrival (316.90 ps), and
 0 plus its early arrival. Outputs subtract the arrival in the same way. With these
 numbers OpenSTA, in a session that cannot reach ``/opt/signoff``, gives every port's worst
 setup and hold slack within 0.006 ps of the sign-off SDC, at all three corners and in both
@@ -501,7 +499,7 @@ VDD and 445 VSS feed points where a pad's straps cross its M8 ties
      - 37.29, 87.29, 137.29
 
 The block's limit is 2.5% static drop on each rail at SS (0.63 V, 81.9 mW), measured from
-those pads. Sign-off read VDD 2.10% and VSS 2.16% on the release database. The drop in the top's own grid
+those pads. Sign-off read VDD 2.10% and VSS 2.16% on the release 1.1 database. The drop in the top's own grid
 and bumps up to the pads comes on top of the block's. A top whose bumps do not land on
 these points must feed the straps as densely, or the block's drop rises.
 
@@ -519,8 +517,9 @@ What the views do not model
 * The SPEF has one extraction corner. SS and FF differ only in the Liberty that reads it.
 * The LEF has no antenna values on its pins, so the top's antenna repair does not see the
   gate area behind them.
-* The block is not signed off: DRC at the SRAM via stacks, the VSS drop and clock slew
-  are open items in ``signoff/pending``.
+* The block is not signed off. ``signoff run`` passes, but the project's own clock check
+  fails on clock-net slew above the leaf buffers and on trunk wire below M6, the two open
+  items of ``signoff/pending``. Neither changes a port's timing in the models.
 
 Kit tightening
 --------------
@@ -542,12 +541,10 @@ it loses the aging that the SS model carries. The SRAM views are not touched.
 Read-back results
 -----------------
 
-These come from ``make handoff`` on the database of commit 4af065b, read at commit
-c1db8ef. On the release database all read-backs passed but the LEF check, which failed on
-four pins (``npu_in[477]``, ``npu_in[530]``, ``s_axis_tkeep[8]``, ``scan_out[13]``): beside
-each, another net's wire runs within 72 nm of the pin along the edge, so the abstract keeps
-that stretch blocked. A route from a top die still reached all 1,496 pins with no
-violation, so the pins can be reached, but with less room beside them than the others.
+These come from ``make handoff`` on the release 1.1 database, and every read-back passed.
+On the release 1.0 database the LEF check had failed on four pins (``npu_in[477]``,
+``npu_in[530]``, ``s_axis_tkeep[8]``, ``scan_out[13]``), beside each of which another
+net's wire ran within 72 nm along the edge. The fourth ECO round moved those wires.
 
 .. list-table::
    :header-rows: 1
@@ -557,11 +554,11 @@ violation, so the pins can be reached, but with less room beside them than the o
      - Result
    * - GDS
      - KLayout
-     - one top cell ``geometry_decoder``, bounding box equal to the die, 174,512 cell
+     - one top cell ``geometry_decoder``, bounding box equal to the die, 177,833 cell
        instances as in the database, the 19 SRAMs
    * - Netlist
      - Yosys
-     - one module, 1,496 ports equal to the database's and to the LEF's signal pins, 70,761
+     - one module, 1,496 ports equal to the database's and to the LEF's signal pins, 74,293
        instances as in the database less taps, fill and decap
    * - Netlist with supply pins
      - Yosys
@@ -573,7 +570,7 @@ violation, so the pins can be reached, but with less room beside them than the o
        ports to the pins with no violation
    * - SPEF, SS and FF
      - OpenSTA
-     - no warning, 72,625 nets, no driver with a load left unannotated
+     - no warning, 76,157 nets, no driver with a load left unannotated
    * - SDC, both modes, SS, TT, FF
      - OpenSTA without ``/opt/signoff``
      - reads without error, ``check_setup`` as with the sign-off SDC, port slacks within
@@ -581,12 +578,3 @@ violation, so the pins can be reached, but with less room beside them than the o
    * - Timing models
      - OpenROAD (``read_liberty`` after writing), ``flow/handoff_compare.py``
      - every port a pin, arcs on 1,480 data ports, compared above
-
-Figures to refresh
-------------------
-
-The tables in `Timing models`_, the example in `Stand-alone SDC`_ and the instance counts
-in `Read-back results`_ are those of the database of commit 4af065b. The release database
-has the same ports and budgets but another clock tree, so its own figures are in
-``build/handoff/reports/`` after ``make handoff`` (``model_vs_flat.txt``, ``block.txt``,
-``sta_*.txt``), and were not copied here.

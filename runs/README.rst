@@ -18,6 +18,26 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - release 1.1: fourth ECO round (pin access) on the release 1.0 build, sign-off, own scripts and hand-off
+     - 0019402 for the fourth round, finish and hand-off; 3399c7e (same flow files) for sign-off
+     - GDS, sign-off run: SIGNOFF PASS; own clock check open; every hand-off read-back passes
+     - +16.0 setup (sign-off, both modes, all corners) / met
+     - 0
+     - +12.0 (sign-off, all corners)
+     - 0
+     - 0 router violations; 0 routing faults; no judged DRC class
+     - 8,925 (sign-off figure)
+     - ``pin-access.rst``
+   * - trunk corridors in the fourth round (three runs on a copy of the release 1.0 build)
+     - b2bcee6, 8c15375, 2efaa53
+     - two runs stopped in the detailed router (DRT-0218, DRT-1231); the third routed, sign-off run SIGNOFF FAIL (electrical)
+     - +15.8 setup (sign-off) / met
+     - 0
+     - +14.4 (sign-off)
+     - 0
+     - 0 router violations; one data pin at 102.2 ps at SS
+     -
+     - ``pin-access.rst``
    * - release: clean clone, whole flow with the three ECO rounds, sign-off and own scripts
      - 21dced7 from an empty build folder; a5afd2e for the third ECO round, finish and sign-off
      - GDS, sign-off run: SIGNOFF PASS; own clock check open

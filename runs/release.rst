@@ -57,9 +57,19 @@ Its worst paths, slew, IR and DRC::
     drop/VSS       2.1617 % (at most 2.5), 13.6 mV at g_lane[2].u_lane.u_queue.u_sram.u_macro
     routing        0 violations; drc: no judged class, 34,840 markers in stock classes
 
-The lock check is not applicable in the clone. ``signoff run --release`` was not run. The
-release commit's own ``make signoff`` (9b43506, in the same clone) rebuilt nothing and
-ended SIGNOFF PASS with every figure of ``runs/signoff.csv`` unchanged.
+The lock check is not applicable in the clone. The release commit's own ``make signoff``
+(9b43506, in the same clone) rebuilt nothing and ended SIGNOFF PASS with every figure of
+``runs/signoff.csv`` unchanged.
+
+``signoff run signoff/geometry_decoder.toml --release`` was run afterwards in the same
+clone at the tagged commit (e8c42f7), on the same database. The release bars add the
+record check, which compares each figure with ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS geometry_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The rows of ``signoff/pending`` have keys without a colon (the project's own clock
+check), so the release bars do not judge them, and they stay open.
 
 Own scripts
 -----------
