@@ -174,3 +174,14 @@ commit 3399c7e (the same flow files) ``make signoff``, which rebuilt nothing and
 ``make own-checks``: floorplan, scan shift (16 chains, 2,556 shift cycles) and four-state
 reset pass; the clock check fails at each corner as in the table. ``make handoff``: every
 read-back passes.
+
+The release commit (d2a6f71, documents and records only) was then built in the same clone.
+Its ``make signoff`` rebuilt nothing, ended SIGNOFF PASS with every figure of
+``runs/signoff.csv`` unchanged, and the own scripts gave the results above. After it,
+``signoff run signoff/geometry_decoder.toml --release`` in the same clone ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS geometry_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The release bars do not judge the two rows of ``signoff/pending``, whose keys have no
+colon, so they stay open.

@@ -97,9 +97,11 @@ round that keeps other nets' wires off the tracks beside every edge pin, so that
 check of `make handoff` now passes, and by the documents and records. `signoff run` ends
 SIGNOFF PASS on it, and `make own-checks` fails on the clock check alone (floorplan, scan
 shift and four-state reset pass), so `make signoff` exits non-zero and the block is not
-signed off. This commit differs from 3399c7e, whose run gave the figures above, in documents
-and records only, and its own `make signoff` in the same clone is recorded in
-`runs/pin-access.rst`.
+signed off. The figures above come from the run of 3399c7e. Commit d2a6f71 added the documents
+and records, and its own `make signoff` in the same clone rebuilt nothing and ended
+SIGNOFF PASS with `runs/signoff.csv` unchanged; `signoff run --release` on it also ended
+SIGNOFF PASS (29 checks, the record check included). The commit after it, which records
+this, carries the tag.
 
 Closed: the DRC faults at the SRAM supply stacks, the VSS drop at the lane 1 FIFO SRAM (now
 2.16%), the data slew at SS (a third ECO round buffers the 13 slow feed-through flop
