@@ -73,6 +73,78 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
 
+# Trunk crossing bands
+# Every rail stack puts a 54 nm tall M6 pad under its strap, and the deck keeps any M6
+# shape 72 nm from a wire wider than 33 nm. A 96 nm clock trunk must then stay 147 nm from
+# each pad centre, and with VDD pads and VSS pads 270 nm apart in y no M6 track crosses a
+# strap pair at all. The detailed router took such trunks under the columns on M4. So
+# every other VDD rail keeps only its M2 to M3 via at each strap, and an M3 bar joins it
+# to the full stack of the VDD rail 540 nm below (or above, at the core's edge). That
+# leaves a band of 246 nm around each such rail, 1.08 um apart, free of pads at every
+# strap, where a trunk can cross the core straight.
+set vdd [$block findNet VDD]
+set rail_stacks {}
+set stack_patches {}
+foreach swire [$vdd getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] && [$wire getBlockVia] ne "NULL"} {
+      lassign [$wire getViaXY] x y
+      dict lappend rail_stacks "$x $y" $wire
+    } elseif {![$wire isVia] && [$wire getWireShapeType] eq "DRCFILL"} {
+      # pdngen's patches over the pads of one stack, centred on it
+      dict lappend stack_patches "[expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]" $wire
+    }
+  }
+}
+set rail_pitch [expr {round(0.54 * $dbu)}]
+set first_rail {}
+dict for {point wires} $rail_stacks {
+  lassign $point x y
+  foreach wire $wires {
+    if {[[[$wire getBlockVia] getBottomLayer] getName] eq "M2" && ($first_rail eq "" || $y < $first_rail)} {
+      set first_rail $y
+    }
+  }
+}
+set m3 [$tech findLayer M3]
+set bar_half [expr {round(0.045 * $dbu)}]
+set thinned 0
+set kept 0
+dict for {point wires} $rail_stacks {
+  lassign $point x y
+  set bottoms [lmap wire $wires {[[$wire getBlockVia] getBottomLayer] getName}]
+  if {"M2" ni $bottoms || (($y - $first_rail) / $rail_pitch) % 2 == 0} {
+    continue
+  }
+  set target {}
+  foreach other [list [expr {$y - $rail_pitch}] [expr {$y + $rail_pitch}]] {
+    if {[dict exists $rail_stacks "$x $other"] && [llength [dict get $rail_stacks "$x $other"]] == [llength $wires]} {
+      set target $other
+      break
+    }
+  }
+  if {$target eq ""} {
+    incr kept
+    continue
+  }
+  foreach wire $wires {
+    if {[[[$wire getBlockVia] getBottomLayer] getName] ne "M2"} {
+      odb::dbSBox_destroy $wire
+    } else {
+      set swire [$wire getSWire]
+    }
+  }
+  if {[dict exists $stack_patches $point]} {
+    foreach patch [dict get $stack_patches $point] {
+      odb::dbSBox_destroy $patch
+    }
+  }
+  odb::dbSBox_create $swire $m3 [expr {$x - $bar_half}] [expr {min($y, $target)}] \
+    [expr {$x + $bar_half}] [expr {max($y, $target)}] STRIPE
+  incr thinned
+}
+utl::info FLW 33 "VDD rail stacks thinned for trunk crossings: $thinned, kept whole at the edges: $kept."
+
 # Grid shapes
 proc net_boxes {net filter} {
   set boxes {}
