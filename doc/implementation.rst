@@ -128,7 +128,13 @@ trunks' resistance to a third; double width is not allowed, because the deck for
 and M7 wires whose width is an even multiple of the minimum. The detailed router still
 takes 42 of the 164 trunk nets below M6 for a few microns. On the two nets examined
 that wire lies under M9 strap columns, where the supply via stacks put an M6 and M7 pad
-at every rail (``runs/pin-access.rst``). This stays an open item. Each lane and the
+at every rail (``runs/pin-access.rst``). Those pads are 54 nm tall and a trunk must keep
+72 nm from them, so with VDD and VSS pads 270 nm apart no straight M6 trunk can cross a
+strap pair. A grid that keeps only the M2-to-M3 via on every other VDD rail, and leaves a
+band of 246 nm free of pads around it, took the count at detailed route from 27 to 23 nets,
+but the router still keeps a trunk on its first track rather than step into a band
+(``runs/trunk-bands.rst``). That grid was not taken into the flow, and this stays an open
+item. Each lane and the
 converter have their own clock gate, moved to its tap, and the dispatcher's and output
 FIFO's port registers sit behind a gate of their own at the same depth, so that port
 registers stay within 55 ps of the mean arrival. Below the taps the tree builder makes the

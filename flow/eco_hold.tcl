@@ -124,41 +124,8 @@ foreach {name net} [array get changed_net] {
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_hold_congestion.rpt
 
 # Route
-# An ECO route can stop on a pin that the old wires round it leave without an access point
-# (DRT-1231), on a net that was not touched. The pin is read from this stage's log, the
-# wires of every net on its cell and on the cells within 1 um are taken up, and the route
-# runs again, up to three times.
-set attempts 0
-while {[array size changed_net] > 0} {
-  if {![catch {detailed_route -output_drc $out_dir/reports/5_4_hold_drc.rpt -verbose 1} message]} {
-    break
-  }
-  set log [open $out_dir/5_4_hold.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {[incr attempts] > 3 || [llength $pins] == 0} {
-    error $message
-  }
-  set pin [lindex $pins end]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  set box [$inst getBBox]
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  set taken 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-      }
-    }
-  }
-  utl::warn FLW 116 "No access point at $pin. Attempt $attempts takes up $taken more wires."
+if {[array size changed_net] > 0} {
+  detailed_route -output_drc $out_dir/reports/5_4_hold_drc.rpt -verbose 1
 }
 if {![design_is_routed]} {
   utl::error FLW 115 "The second ECO round left unrouted nets."

@@ -18,6 +18,26 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - trunk crossing bands: thinned VDD rail stacks, whole flow on a fresh build of this machine
+     - 48d473c
+     - detailed route (0 violations); the second ECO round stopped (DRT-1231, then 374 violations and a placement overlap)
+     - +47.9 setup (flow extraction) / met
+     - 0
+     - +13.2 (core, flow extraction at SS)
+     - 0
+     - floorplan grid: none judged (three window draws); IR VDD 2.11%, VSS 2.16%
+     -
+     - ``trunk-bands.rst``
+   * - old grid to detailed route on the same machine, for comparison
+     - b25a064
+     - detailed route (0 violations)
+     - +23.4 setup (flow extraction) / met
+     - 0
+     - +18.2 (core, flow extraction at SS)
+     - 0
+     - 0 router violations
+     -
+     - ``trunk-bands.rst``
    * - release 1.1: fourth ECO round (pin access) on the release 1.0 build, sign-off, own scripts and hand-off
      - 0019402 for the fourth round, finish and hand-off; 3399c7e (same flow files) for sign-off
      - GDS, sign-off run: SIGNOFF PASS; own clock check open; every hand-off read-back passes

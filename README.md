@@ -15,7 +15,10 @@ checks pass; lock, frozen, antenna, levels, faults and record not applicable), b
 project's own clock check fails: nine clock-net pins above the leaves exceed 50 ps at SS
 (worst 76.7 ps on the H-tree's east half) and 42 trunk nets have wire below M6. The design
 counts as signed off only when both pass. `signoff/pending` lists the two items with their
-four attempts each, best figures and causes.
+attempts (four on the clock slew, five on the trunk layers), best figures and causes. The
+fifth, a supply grid with bands free of M6 pads for the trunks to cross the strap columns,
+took the count at detailed route from 27 to 23 trunk nets but did not get through the ECO
+rounds, and it was not taken into the flow (`runs/trunk-bands.rst`).
 
 ## Targets and measured results
 
