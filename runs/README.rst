@@ -18,6 +18,16 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - rebuild of release 1.1 from an empty build folder on a new machine
+     - 9f256a2 (flow files of b25a064)
+     - GDS, sign-off run: SIGNOFF PASS (29 passed)
+     - every figure of ``runs/signoff.csv`` as in release 1.1
+     - 0
+     - as in release 1.1
+     - 0
+     - 0 router violations; no judged DRC class
+     - 8,925 (sign-off figure)
+     - ``trunk-bands.rst``
    * - trunk crossing bands: thinned VDD rail stacks, whole flow on a fresh build of this machine
      - 48d473c
      - detailed route (0 violations); the second ECO round stopped (DRT-1231, then 374 violations and a placement overlap)

@@ -131,8 +131,26 @@ track under a column over a step into a band, and vertical pieces on M5 away fro
 Not tried: guides that put each trunk's M6 run inside a band, and buffers of the H-tree and
 fabric trunk placed at a band's height.
 
-The fresh build of b25a064 on this machine reached detailed route with setup +23.4 ps,
-the figure that the release run's detailed route gave (``runs/release.rst``). Its hold and
-clock figures have no counterpart at that stage in the release records, and the stages after
-detailed route were not run, so whether the whole release build repeats on this machine was
-not checked.
+Rebuild of release 1.1 on this machine
+--------------------------------------
+
+The build folder of the earlier machine was gone, so the old-grid build above was taken on
+through the four ECO rounds, the finish stage and ``make signoff`` at commit 9f256a2, whose
+flow files are those of b25a064. Every stage from synthesis on ran from an empty build
+folder at 8 threads. The rounds repeated the release records line for line (six clock nets
+given a second driver and 860 cells changed in the first round, 2,930 cells in the second,
+the same four nets beside another net's pin in the fourth), and the sign-off run ended::
+
+    SIGNOFF PASS geometry_decoder: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``--record`` rewrote ``runs/signoff.csv`` with no change, so every recorded figure
+(setup, hold, IR 2.1617%, power 81.9 mW, cell area 8,925 um2, 34,842 stock DRC markers)
+equals the release 1.1 run's. The lock check passed here, where the release clone had it
+not applicable.
+
+The own clock check on the rebuilt database gave release 1.1's figures at every corner
+(core insertion 347.9 ps and skew 70.8 ps at SS, 9, 4 and 5 clock-net pins over 50 ps at SS,
+TT and FF with 76.7 ps at ``clock_core_tap_lane3/A`` the worst, and 42 of 164 trunk nets
+below M6), so it fails as before. The floorplan check, the scan-shift simulation (16 chains, 2,556
+shift cycles) and the four-state reset simulation passed, and ``make signoff`` ended with
+an error on the clock check alone.
