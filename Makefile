@@ -105,13 +105,14 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_COMMON) \
 	$(OPENROAD) flow/clock_tree.tcl > $(FLOW_OUT)/4_cts.log 2>&1 || (tail -20 $(FLOW_OUT)/4_cts.log; exit 1)
 
 # Routing
-.PHONY: global-route route eco eco-hold eco-slew eco-pins finish gds
+.PHONY: global-route route eco eco-hold eco-slew eco-pins eco-clock finish gds
 global-route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco-hold: $(FLOW_OUT)/5_4_hold.odb
 eco-slew: $(FLOW_OUT)/5_5_slew.odb
 eco-pins: $(FLOW_OUT)/5_6_pins.odb
+eco-clock: $(FLOW_OUT)/5_7_clock.odb
 finish gds: $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_COMMON) \
@@ -146,8 +147,14 @@ $(FLOW_OUT)/5_6_pins.odb: $(FLOW_COMMON) \
 		$(call stamps,flow/eco_pins.tcl $(SDC_FILES) $(FLOW_OUT)/5_5_slew.odb $(FLOW_OUT)/5_5_slew.spef)
 	$(OPENROAD) flow/eco_pins.tcl > $(FLOW_OUT)/5_6_pins.log 2>&1 || (tail -20 $(FLOW_OUT)/5_6_pins.log; exit 1)
 
+$(FLOW_OUT)/5_6_pins.spef: $(FLOW_OUT)/5_6_pins.odb
+
+$(FLOW_OUT)/5_7_clock.odb: $(FLOW_COMMON) \
+		$(call stamps,flow/eco_clock.tcl $(SDC_FILES) $(FLOW_OUT)/5_6_pins.odb $(FLOW_OUT)/5_6_pins.spef)
+	$(OPENROAD) flow/eco_clock.tcl > $(FLOW_OUT)/5_7_clock.log 2>&1 || (tail -20 $(FLOW_OUT)/5_7_clock.log; exit 1)
+
 $(FLOW_OUT)/6_final.odb: $(FLOW_COMMON) \
-		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_6_pins.odb)
+		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_7_clock.odb)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/6_final.log; exit 1)
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
