@@ -111,10 +111,10 @@ stays open until its cover has run and passed. The status column says where that
      - The kit script rewrites every pin's ``max_transition`` to 100 ps at SS, TT and FF and
        raises SS delays by 4%. The SDC sets the 50 ps clock limit and the SRAMs' aging.
      - the kit script's own check, and sign-off's electrical check
-     - open: the kit check and sign-off's electrical check pass on the release 1.1 database
-       (no data pin over 100 ps, worst 93.8 ps at SS), and the own clock check finds nine
-       clock-net pins above the leaves over 50 ps at SS (worst 76.7 ps), in
-       ``signoff/pending`` (``runs/pin-access.rst``)
+     - closed: the kit check and sign-off's electrical check pass on the run of eb7e273 (no
+       data pin over 100 ps, worst 94.8 ps at SS), and the own clock check finds no clock pin
+       over 50 ps at SS, TT or FF, the buffers above the leaves included (worst 47.5 ps at
+       SS, ``runs/clock-slew-eco.rst``)
    * - DR-11
      - M8 runs parallel to the rails and reaches few of them, so rails fed from M9 straps 50 um
        apart drop half the IR budget along the rail alone.
@@ -123,8 +123,8 @@ stays open until its cover has run and passed. The status column says where that
        least one of each rail over every SRAM column, and M8 ties across the core in every row
        middle.
      - sign-off static IR drop at SS with the bump feed points
-     - closed: VDD drops 2.10% and VSS 2.16% on the release 1.1 database
-       (``runs/pin-access.rst``)
+     - closed: VDD drops 2.11% and VSS 2.16% on the run of eb7e273
+       (``runs/clock-slew-eco.rst``)
    * - DR-12
      - After ``fabric_rst_n`` rises the synchronizer is still low. A write issued then is
        forgotten by a gated slave and completes with OKAY, and a waiting access ends the same

@@ -126,7 +126,7 @@ clock net above the leaf buffers has a rule of triple width (96 nm) and double s
 and M7, and global routing keeps those nets to the two layers. Triple width cuts the
 trunks' resistance to a third; double width is not allowed, because the deck forbids M6
 and M7 wires whose width is an even multiple of the minimum. The detailed router still
-takes 42 of the 164 trunk nets below M6 for a few microns. On the two nets examined
+takes 40 of the 164 trunk nets below M6 for a few microns (run of eb7e273). On the two nets examined
 that wire lies under M9 strap columns, where the supply via stacks put an M6 and M7 pad
 at every rail (``runs/pin-access.rst``). Those pads are 54 nm tall and a trunk must keep
 72 nm from them, so with VDD and VSS pads 270 nm apart no straight M6 trunk can cross a
@@ -143,7 +143,12 @@ leaves, in clusters of at most 20 sinks within 30 um. Clock nets must keep their
 tree builder joins the leaf buffers of a quadrant by a single net of up to 150 um, which
 reached 122 ps at SS once extracted, so each such net is halved, with a buffer at the
 centre of each half, until no net between clock buffers spans more than 40 um (half
-perimeter of its loads). The SRAM clock pins are taken off during clock tree
+perimeter of its loads). That still left nine pins above the leaves over 50 ps at SS
+once routed, up to 76.7 ps, because the outer lanes' taps stood beyond their lane's clock
+gate and some of the tree builder's buffers stood 40 to 100 um from all their loads. The
+fifth ECO round moves one cell of each such net to balance the nets on its two sides, and
+makes every buffer above the leaves SLVT, which takes about 45 ps off the insertion delay
+(``runs/clock-slew-eco.rst``). The SRAM clock pins are taken off during clock tree
 synthesis and then get a buffer each, about 20 ps ahead of their registers, which saves hold
 buffers on their inputs. Delay buffers then balance the branches, and any register or SRAM
 more than 70 ps ahead of the latest core sink gets one on its own clock net.
@@ -202,26 +207,29 @@ The port budgets count from the mean clock arrival at the registers: an ``s_axis
 leaves 1,111 - 500 - 33 = 578 ps for the wire to the first register, and ``m_axis``
 1,111 - 445 - 33 = 633 ps from the last register.
 
-On the release 1.1 database (``runs/pin-access.rst``), with extracted parasitics, sign-off's
-worst setup slack is +16.0 ps (``s_axis_tvalid`` into the dispatcher at SS) and its worst
-hold slack +12.0 ps (a scan path at FF), over both modes and all three corners.
+On the database of the run of eb7e273 (``runs/clock-slew-eco.rst``), with extracted
+parasitics, sign-off's worst setup slack is +33.1 ps (``s_axis_tvalid`` into the dispatcher
+at SS) and its worst hold slack +7.3 ps (a scan path at FF), over both modes and all three
+corners.
 
 Routing and ECO rounds
 ----------------------
 
 Global and detailed routing (``flow/global_route.tcl``, ``flow/detail_route.tcl``) are
-followed by four ECO rounds on the routed and extracted database, each a script and a
+followed by five ECO rounds on the routed and extracted database, each a script and a
 stage of its own. The first (``flow/eco.tcl``) gives a second driver to clock nets over
 45 ps at SS and repairs slew, setup and hold. The second (``flow/eco_hold.tcl``) repairs
 hold on the first round's extraction and routes every trunk net again at the 72 nm
 wide-wire spacing. The third (``flow/eco_slew.tcl``) puts a buffer beside each
 feed-through flop whose output net is over 90 ps (``runs/slew-eco.rst``). The fourth
 (``flow/eco_pins.tcl``) keeps other nets' wires off the tracks beside every edge pin, so
-that the LEF abstract can leave each pin open by the wide-shape spacing. The second, third
-and fourth rounds route all trunk nets again with the nets that they change, because the
-detailed router does not keep a trunk's spacing rule towards a trunk that it leaves in
-place. New cells are
-legalized with every existing cell locked.
+that the LEF abstract can leave each pin open by the wide-shape spacing. The fifth
+(``flow/eco_clock.tcl``) makes every buffer above the leaves SLVT and moves one cell of
+each clock net that is over 45 ps at SS, so that the nets on its two sides are balanced
+(``runs/clock-slew-eco.rst``). The second to fifth rounds route all trunk nets again with
+the nets that they change, because the detailed router does not keep a trunk's spacing
+rule towards a trunk that it leaves in place. New and moved cells are legalized with every
+other cell locked.
 
 Hand-off
 --------

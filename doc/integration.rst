@@ -7,9 +7,10 @@ and 1,496 signal pins on M4, M5 and M6 at its edges. Signals inside the block us
 M7, M8 carries supply ties and M9 the supply straps. These notes give what the SoC top
 needs to place, connect, clock, constrain and power it.
 
-Every figure below comes from the release 1.1 database (``runs/pin-access.rst``), and
-the tables of model against flat timing, the SDC example and the read-back counts from
-``make handoff`` on it, run at commit 0019402, whose flow files are those of the release.
+Every figure below comes from the database of the run of commit eb7e273
+(``runs/clock-slew-eco.rst``), and the tables of model against flat timing, the SDC example
+and the read-back counts from ``make handoff`` on it, run in the same clone with the flow
+files of that commit.
 
 Views
 -----
@@ -83,7 +84,7 @@ strap free with 1.0 um all round, the wide-metal spacing of M9. ``flow/handoff.t
 checks every wire, via and supply shape of the database against the openings, and keeps
 any shape of another net blocked, so that an opening never hides block metal. The fourth
 ECO round (``flow/eco_pins.tcl``) keeps other nets' wires out of these openings, and on
-the release 1.1 database no shape had to be kept. M8 holds the block's supply ties (0.144 um in
+the database of eb7e273 no shape had to be kept. M8 holds the block's supply ties (0.144 um in
 every row middle, VDD and VSS in turn) and must not be used by the top over the block.
 The top connects to the M9 straps from above, through V9.
 
@@ -213,51 +214,51 @@ synchronized.
      - Reference register, early to late
      - Model, ``min_`` to ``max_clock_tree_path``
    * - ``core_clk``, SS
-     - 290.2
-     - 285.5
-     - 263.7 to 316.9
-     - 244.3 to 350.9
+     - 250.1
+     - 255.8
+     - 226.8 to 273.5
+     - 215.1 to 299.0
    * - ``core_clk``, TT
-     - 221.7
-     - 215.6
-     - 205.2 to 238.2
-     - 181.5 to 265.7
+     - 195.2
+     - 198.2
+     - 180.9 to 209.5
+     - 165.6 to 228.4
    * - ``core_clk``, FF
-     - 186.0
-     - 179.2
-     - 172.3 to 199.7
-     - 150.8 to 225.4
+     - 169.3
+     - 170.7
+     - 156.9 to 181.7
+     - 143.4 to 197.1
    * - ``fabric_clk``, SS
-     - 267.9
-     - 267.8
-     - 244.9 to 293.0
-     - 232.0 to 314.0
+     - 234.5
+     - 234.5
+     - 213.9 to 255.2
+     - 203.0 to 271.3
    * - ``fabric_clk``, TT
-     - 202.6
-     - 202.5
-     - 188.1 to 217.1
-     - 175.7 to 226.1
+     - 183.1
+     - 183.1
+     - 169.6 to 195.2
+     - 159.2 to 203.1
    * - ``fabric_clk``, FF
-     - 168.5
-     - 168.5
-     - 155.7 to 179.2
-     - 148.4 to 184.8
+     - 158.7
+     - 158.7
+     - 147.2 to 169.6
+     - 140.3 to 173.1
 
 The mean over all registers is the reference of the budgets (sign-off's
 ``mean_clock_arrival``). The port registers are those on the worst path of each port, and
-their mean is within 7 ps of it. The reference register is the one that the sign-off SDC
+their mean is within 6 ps of it. The reference register is the one that the sign-off SDC
 counts from, and its early and late arrival carry the 5% OCV derates. These figures
 include the SDC's BUFx4 driving the clock pin. The timing models count from an ideal edge
 at the pin instead, since the top times its own clock buffer up to the pin.
 
 To balance the top, we suggest giving the block's clock pin an edge that leads the top's
-registers that talk to the block by the mean arrival, 290 ps for ``core_clk`` and 268 ps
-for ``fabric_clk`` at SS (222 and 203 at TT, 186 and 168 at FF). A top built by the same
+registers that talk to the block by the mean arrival, 250 ps for ``core_clk`` and 235 ps
+for ``fabric_clk`` at SS (195 and 183 at TT, 169 and 159 at FF). A top built by the same
 tree builder as its own registers sees this through the timing models, which give the
 latency as ``min_`` and ``max_clock_tree_path``. Inside the block, the registers on port
 paths are within 55 ps (``core_clk``) and 83 ps (``fabric_clk``) of the mean by
-construction, and ``make check-clock`` measured 28.7 and 24.0 ps at SS on the release 1.1
-database.
+construction, and ``make check-clock`` measured 18.8 and 20.6 ps at SS on the database of
+the run of eb7e273.
 
 Timing models
 -------------
@@ -287,55 +288,55 @@ above the model's. All three corners are in ``reports/model_vs_flat.txt``.
      - Clock-to-output late, model / flat
      - Clock-to-output early, model / flat
    * - ``s_axis`` inputs (146)
-     - 207.1 / 278.1
-     - 159.0 / 201.7
+     - 235.5 / 304.5
+     - 133.7 / 174.3
      -
      -
    * - ``m_axis_tready``
-     - 207.8 / 279.4
-     - 118.5 / 165.6
+     - 233.8 / 303.6
+     - 96.2 / 141.5
      -
      -
    * - ``ahb`` inputs (56)
-     - 91.0 / 169.8
-     - 146.5 / 189.7
+     - 125.8 / 202.2
+     - 109.7 / 150.0
      -
      -
    * - ``npu_in`` (544)
-     - -19.8 / 49.4
-     - 137.0 / 179.2
+     - 9.0 / 76.4
+     - 106.6 / 146.4
      -
      -
    * - ``scan_in``, core / fabric
-     - -45.8 / 15.1, -82.4 / -16.7
-     - 138.5 / 184.5, 139.1 / 180.9
+     - 17.9 / 75.4, -53.5 / 10.5
+     - 107.0 / 150.6, 108.7 / 148.1
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 753.3 / 802.6
-     - 749.4 / 428.1
+     - 695.3 / 740.9
+     - 691.4 / 405.7
    * - ``m_axis`` outputs (121 driven)
      -
      -
-     - 599.1 / 640.3
-     - 414.3 / 369.1
+     - 562.9 / 601.5
+     - 386.8 / 344.9
    * - ``ahb`` outputs (34)
      -
      -
-     - 479.8 / 521.1
-     - 400.5 / 364.0
+     - 442.9 / 481.5
+     - 363.7 / 331.6
    * - ``npu_out`` (544)
      -
      -
-     - 571.7 / 627.0
-     - 399.8 / 364.8
+     - 534.7 / 587.2
+     - 362.7 / 332.0
    * - ``scan_out``, core / fabric
      -
      -
-     - 815.7 / 867.9, 602.6 / 648.3
-     - 413.7 / 370.5, 590.8 / 537.1
+     - 778.7 / 828.3, 567.6 / 609.9
+     - 383.9 / 344.1, 558.1 / 507.2
 
 .. list-table:: Models against the flat block at FF (ps)
    :header-rows: 1
@@ -344,44 +345,44 @@ above the model's. All three corners are in ``reports/model_vs_flat.txt``.
      - Hold, model / flat
      - Clock-to-output early, model / flat
    * - ``s_axis`` inputs
-     - 112.4 / 137.0
+     - 105.6 / 129.6
      -
    * - ``m_axis_tready``
-     - 96.7 / 122.7
+     - 92.6 / 118.1
      -
    * - ``ahb`` inputs
-     - 106.1 / 131.1
+     - 95.0 / 119.2
      -
    * - ``npu_in``
-     - 110.5 / 134.9
+     - 102.0 / 125.6
      -
    * - ``scan_in``, core / fabric
-     - 108.5 / 133.2, 99.7 / 124.4
+     - 100.4 / 124.4, 90.9 / 114.7
      -
    * - ``s_axis_tready``
      -
-     - 424.7 / 252.6
+     - 395.0 / 246.6
    * - ``m_axis`` outputs
      -
-     - 241.1 / 222.6
+     - 235.2 / 217.4
    * - ``ahb`` outputs
      -
-     - 229.0 / 215.9
+     - 218.0 / 205.9
    * - ``npu_out``
      -
-     - 230.8 / 218.3
+     - 220.0 / 208.6
    * - ``scan_out``, core / fabric
      -
-     - 239.7 / 222.2, 336.5 / 316.8
+     - 231.6 / 215.1, 327.4 / 308.3
 
 Note that a model has one clock-to-output arc for each output, the longest path, and it
 serves for hold as well. Where an output also has a much shorter path, the top's hold
 check against the model is optimistic. ``s_axis_tready`` is the case here: its earliest
-change comes 428.1 ps after the edge at SS in flat timing (252.6 at FF), but 749.4 ps
-(424.7) in the model. For the other output groups the early figures differ by at most
-54 ps at SS and 20 ps at FF. For hold at the top we recommend flat timing with
+change comes 405.7 ps after the edge at SS in flat timing (246.6 at FF), but 691.4 ps
+(395.0) in the model. For the other output groups the early figures differ by at most
+51 ps at SS and 20 ps at FF. For hold at the top we recommend flat timing with
 ``geometry_decoder.v`` and the SPEF, or else those differences as hold margin against the
-model (321 ps at SS and 172 ps at FF on ``s_axis_tready``).
+model (286 ps at SS and 148 ps at FF on ``s_axis_tready``).
 
 None of the port paths starts or ends at an SRAM (the first and last sequential cells of
 every port are flops), so these figures do not rest on the SRAM views. The block's
@@ -413,10 +414,10 @@ and writes the same constraints with numbers, one file for each mode and corner.
 line says that it is generated and by which script. The exceptions keep their comments,
 so each one carries its reason. For example, at SS the ``s_axis`` inputs read::
 
-   set_input_delay -clock core_clk -max 816.9 [get_ports {s_axis_tdata[*] ...}]
-   set_input_delay -clock core_clk -min 263.65 [get_ports {s_axis_tdata[*] ...}]
+   set_input_delay -clock core_clk -max 773.45 [get_ports {s_axis_tdata[*] ...}]
+   set_input_delay -clock core_clk -min 226.77 [get_ports {s_axis_tdata[*] ...}]
 
-that is the 500 ps budget plus the reference register's late arrival (316.90 ps), and
+that is the 500 ps budget plus the reference register's late arrival (273.45 ps), and
 0 plus its early arrival. Outputs subtract the arrival in the same way. With these
 numbers OpenSTA, in a session that cannot reach ``/opt/signoff``, gives every port's worst
 setup and hold slack within 0.006 ps of the sign-off SDC, at all three corners and in both
@@ -498,8 +499,8 @@ VDD and 445 VSS feed points where a pad's straps cross its M8 ties
      - 31.03, 81.03, 131.03, 181.03, 231.03
      - 37.29, 87.29, 137.29
 
-The block's limit is 2.5% static drop on each rail at SS (0.63 V, 81.9 mW), measured from
-those pads. Sign-off read VDD 2.10% and VSS 2.16% on the release 1.1 database. The drop in the top's own grid
+The block's limit is 2.5% static drop on each rail at SS (0.63 V, 82.5 mW), measured from
+those pads. Sign-off read VDD 2.11% and VSS 2.16% on the database of eb7e273. The drop in the top's own grid
 and bumps up to the pads comes on top of the block's. A top whose bumps do not land on
 these points must feed the straps as densely, or the block's drop rises.
 
@@ -518,8 +519,8 @@ What the views do not model
 * The LEF has no antenna values on its pins, so the top's antenna repair does not see the
   gate area behind them.
 * The block is not signed off. ``signoff run`` passes, but the project's own clock check
-  fails on clock-net slew above the leaf buffers and on trunk wire below M6, the two open
-  items of ``signoff/pending``. Neither changes a port's timing in the models.
+  fails on trunk wire below M6, the open item of ``signoff/pending``. It does not change a
+  port's timing in the models.
 
 Kit tightening
 --------------
@@ -541,7 +542,7 @@ it loses the aging that the SS model carries. The SRAM views are not touched.
 Read-back results
 -----------------
 
-These come from ``make handoff`` on the release 1.1 database, and every read-back passed.
+These come from ``make handoff`` on the database of eb7e273, and every read-back passed.
 On the release 1.0 database the LEF check had failed on four pins (``npu_in[477]``,
 ``npu_in[530]``, ``s_axis_tkeep[8]``, ``scan_out[13]``), beside each of which another
 net's wire ran within 72 nm along the edge. The fourth ECO round moved those wires.
@@ -554,7 +555,7 @@ net's wire ran within 72 nm along the edge. The fourth ECO round moved those wir
      - Result
    * - GDS
      - KLayout
-     - one top cell ``geometry_decoder``, bounding box equal to the die, 177,833 cell
+     - one top cell ``geometry_decoder``, bounding box equal to the die, 177,828 cell
        instances as in the database, the 19 SRAMs
    * - Netlist
      - Yosys

@@ -18,6 +18,26 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - fifth ECO round (clock-net slew) on the release 1.1 build, sign-off and own scripts
+     - eb7e273
+     - GDS, sign-off run: SIGNOFF PASS (29 passed); own clock check fails on trunk layers only
+     - +33.1 setup (sign-off, both modes, all corners) / met
+     - 0
+     - +7.3 (sign-off, all corners)
+     - 0
+     - 0 router violations; 0 routing faults; no judged DRC class
+     - 8,925 (sign-off figure)
+     - ``clock-slew-eco.rst``
+   * - fifth ECO round trials on a copy of the release 1.1 routed database (repeaters; half-perimeter moves)
+     - eb7e273 (earlier forms of ``flow/eco_clock.tcl``)
+     - the round's own route (0 violations)
+     - +48.6 and +48.7 setup (flow extraction) / met
+     - 0
+     - -14.4 and +6.0 (core, flow extraction)
+     - 0
+     - 0 router violations
+     -
+     - ``clock-slew-eco.rst``
    * - rebuild of release 1.1 from an empty build folder on a new machine
      - 9f256a2 (flow files of b25a064)
      - GDS, sign-off run: SIGNOFF PASS (29 passed)
