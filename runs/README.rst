@@ -18,6 +18,16 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - release 1.2: ``make signoff`` of the records commit (rebuilt nothing) and ``signoff run --release``
+     - 15b9b3f
+     - sign-off run: SIGNOFF PASS (29 passed), with ``--release`` 30 passed; own clock check fails on trunk layers only
+     - as in the row below
+     - 0
+     - as in the row below
+     - 0
+     - as in the row below
+     - 8,925 (sign-off figure)
+     - ``clock-slew-eco.rst``
    * - fifth ECO round (clock-net slew) on the release 1.1 build, sign-off and own scripts
      - eb7e273
      - GDS, sign-off run: SIGNOFF PASS (29 passed); own clock check fails on trunk layers only

@@ -153,5 +153,21 @@ script on this database that is not part of the flow: 131 um lies under an M9 st
 (within 0.3 um), 41 um within 0.5 um of an SRAM, and 169 um elsewhere, pin stubs included.
 One net read in full, lane 1's root net ``clknet_0_g_lane[1].u_lane.clk``, runs 15.8 um on
 M4 in its strip at y = 47.7 um, away from any strap and any SRAM, and why the router left
-M6 there was not found. Clearing the supply stacks at the strap crossings alone would
-therefore leave more than half of the wire below M6, and no sixth attempt was made.
+M6 there was not found. Against the check's allowance of 1 um of stub a terminal, 18 of
+the 40 nets would pass without their wire under the strap columns, and 22 without their
+wire at the SRAMs as well. Clearing the supply stacks at the strap crossings alone would
+therefore leave about half of the nets failing, and no sixth attempt was made.
+
+Release 1.2
+-----------
+
+Commit 15b9b3f added the documents and records. Its ``make signoff`` in the same clone
+rebuilt nothing, ended SIGNOFF PASS with every figure of ``runs/signoff.csv`` unchanged,
+and the own scripts gave the results above. ``signoff run signoff/geometry_decoder.toml
+--release`` on it then ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS geometry_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars do not judge the row of ``signoff/pending``, whose key has no colon, so
+the clock-layer item stays open.

@@ -91,13 +91,17 @@ a stage run at another thread count is built again.
 
 ## Status
 
-Release 1.2 is made from the routed database that `runs/clock-slew-eco.rst` describes. It
-differs from release 1.1 (tag `v1.1`) by a fifth ECO round, which makes every clock buffer
-above the leaves SLVT and moves six clock buffers so that no clock-net pin is over 50 ps,
-and by the documents and records. `signoff run` ends SIGNOFF PASS on it, and `make
-own-checks` fails on the clock check alone (floorplan, scan shift and four-state reset
-pass), so `make signoff` exits non-zero and the block is not signed off. The figures above
-come from the run of eb7e273.
+Release 1.2 is declared on this commit (git tag `v1.2`), from the routed database that
+`runs/clock-slew-eco.rst` describes. It differs from release 1.1 (tag `v1.1`) by a fifth
+ECO round, which makes every clock buffer above the leaves SLVT and moves six clock
+buffers so that no clock-net pin is over 50 ps, and by the documents and records. `signoff
+run` ends SIGNOFF PASS on it, and `make own-checks` fails on the clock check alone
+(floorplan, scan shift and four-state reset pass), so `make signoff` exits non-zero and the
+block is not signed off. The figures above come from the run of eb7e273. Commit 15b9b3f
+added the documents and records, and its own `make signoff` in the same clone rebuilt
+nothing and ended SIGNOFF PASS with `runs/signoff.csv` unchanged and the own scripts as
+above; `signoff run --release` on it also ended SIGNOFF PASS (30 checks, the lock and
+record checks included). The commit after it, which records this, carries the tag.
 
 Closed: the DRC faults at the SRAM supply stacks, the VSS drop at the lane 1 FIFO SRAM (now
 2.16%), the data slew at SS (a third ECO round buffers the 13 slow feed-through flop
