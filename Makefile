@@ -105,7 +105,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_COMMON) \
 	$(OPENROAD) flow/clock_tree.tcl > $(FLOW_OUT)/4_cts.log 2>&1 || (tail -20 $(FLOW_OUT)/4_cts.log; exit 1)
 
 # Routing
-.PHONY: global-route route eco eco-hold eco-slew eco-pins eco-clock finish gds
+.PHONY: global-route route eco eco-hold eco-slew eco-pins eco-clock eco-trunks finish gds
 global-route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
@@ -113,6 +113,7 @@ eco-hold: $(FLOW_OUT)/5_4_hold.odb
 eco-slew: $(FLOW_OUT)/5_5_slew.odb
 eco-pins: $(FLOW_OUT)/5_6_pins.odb
 eco-clock: $(FLOW_OUT)/5_7_clock.odb
+eco-trunks: $(FLOW_OUT)/5_8_trunks.odb
 finish gds: $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_COMMON) \
@@ -153,8 +154,24 @@ $(FLOW_OUT)/5_7_clock.odb: $(FLOW_COMMON) \
 		$(call stamps,flow/eco_clock.tcl $(SDC_FILES) $(FLOW_OUT)/5_6_pins.odb $(FLOW_OUT)/5_6_pins.spef)
 	$(OPENROAD) flow/eco_clock.tcl > $(FLOW_OUT)/5_7_clock.log 2>&1 || (tail -20 $(FLOW_OUT)/5_7_clock.log; exit 1)
 
+# The trunks are routed alone on a scratch copy and merged back (flow/trunk_route.py).
+TRUNK_FILES = TRUNK_SOURCE=$(FLOW_OUT)/5_7_clock.odb TRUNK_SCRATCH=$(FLOW_OUT)/5_8_trunks_scratch.odb \
+	TRUNK_ROUTED=$(FLOW_OUT)/5_8_trunks_routed.odb TRUNK_HELD=$(FLOW_OUT)/5_8_trunks_held.odb \
+	TRUNK_REPAIRED=$(FLOW_OUT)/5_8_trunks_repaired.odb TRUNK_RESULT=$(FLOW_OUT)/5_8_trunks_merged.odb TRUNK_MARGIN=0.2
+$(FLOW_OUT)/5_8_trunks.odb: $(FLOW_COMMON) \
+		$(call stamps,flow/trunk_route.py flow/trunk_route.tcl flow/eco_trunks.tcl $(SDC_FILES) $(FLOW_OUT)/5_7_clock.odb)
+	( env $(TRUNK_FILES) TRUNK_STEP=prepare $(OPENROAD) -python flow/trunk_route.py \
+	  && env $(TRUNK_FILES) $(OPENROAD) flow/trunk_route.tcl \
+	  && env $(TRUNK_FILES) TRUNK_STEP=merge $(OPENROAD) -python flow/trunk_route.py \
+	  && env $(TRUNK_FILES) TRUNK_STEP=repair $(OPENROAD) flow/eco_trunks.tcl \
+	  && env $(TRUNK_FILES) TRUNK_STEP=release $(OPENROAD) -python flow/trunk_route.py \
+	  && env $(TRUNK_FILES) TRUNK_STEP=check $(OPENROAD) flow/eco_trunks.tcl ) > $(FLOW_OUT)/5_8_trunks.log 2>&1 \
+	  || (tail -20 $(FLOW_OUT)/5_8_trunks.log; exit 1)
+
+$(FLOW_OUT)/5_8_trunks.spef: $(FLOW_OUT)/5_8_trunks.odb
+
 $(FLOW_OUT)/6_final.odb: $(FLOW_COMMON) \
-		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_7_clock.odb)
+		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_8_trunks.odb)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/6_final.log; exit 1)
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
