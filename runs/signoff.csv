@@ -8,11 +8,11 @@ geometry_decoder,core_area_um2,33807.8
 geometry_decoder,die_area_um2,35459.4
 geometry_decoder,excepted_endpoints,764
 geometry_decoder,exceptions,8
-geometry_decoder,hold_slack_ns,0.007253
+geometry_decoder,hold_slack_ns,0.010415
 geometry_decoder,max_delays_ns,2.777
 geometry_decoder,period_ns,1.111
-geometry_decoder,power_mw,82.5454
-geometry_decoder,setup_slack_ns,0.033056
+geometry_decoder,power_mw,82.5487
+geometry_decoder,setup_slack_ns,0.033367
 geometry_decoder,synth_cells,53641
 geometry_decoder,timed_endpoints,33825
-geometry_decoder,wire_length_um,540013
+geometry_decoder,wire_length_um,540293
