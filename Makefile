@@ -105,7 +105,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_COMMON) \
 	$(OPENROAD) flow/clock_tree.tcl > $(FLOW_OUT)/4_cts.log 2>&1 || (tail -20 $(FLOW_OUT)/4_cts.log; exit 1)
 
 # Routing
-.PHONY: global-route route eco eco-hold eco-slew eco-pins eco-clock eco-trunks eco-mend finish gds
+.PHONY: global-route route eco eco-hold eco-slew eco-pins eco-clock eco-trunks finish gds
 global-route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
@@ -114,7 +114,6 @@ eco-slew: $(FLOW_OUT)/5_5_slew.odb
 eco-pins: $(FLOW_OUT)/5_6_pins.odb
 eco-clock: $(FLOW_OUT)/5_7_clock.odb
 eco-trunks: $(FLOW_OUT)/5_8_trunks.odb
-eco-mend: $(FLOW_OUT)/5_9_mend.odb
 finish gds: $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_COMMON) \
@@ -171,14 +170,8 @@ $(FLOW_OUT)/5_8_trunks.odb: $(FLOW_COMMON) \
 
 $(FLOW_OUT)/5_8_trunks.spef: $(FLOW_OUT)/5_8_trunks.odb
 
-$(FLOW_OUT)/5_9_mend.odb: $(FLOW_COMMON) \
-		$(call stamps,flow/eco_mend.tcl $(SDC_FILES) $(FLOW_OUT)/5_8_trunks.odb)
-	$(OPENROAD) flow/eco_mend.tcl > $(FLOW_OUT)/5_9_mend.log 2>&1 || (tail -20 $(FLOW_OUT)/5_9_mend.log; exit 1)
-
-$(FLOW_OUT)/5_9_mend.spef: $(FLOW_OUT)/5_9_mend.odb
-
 $(FLOW_OUT)/6_final.odb: $(FLOW_COMMON) \
-		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_9_mend.odb)
+		$(call stamps,flow/finish.tcl $(SDC_FILES) $(FLOW_OUT)/5_8_trunks.odb)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/6_final.log; exit 1)
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb

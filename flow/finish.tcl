@@ -1,7 +1,7 @@
 # Fill, final database, netlist, DEF and GDS
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/5_9_mend.odb
+read_db $out_dir/5_8_trunks.odb
 # Port budgets count from the mean clock arrival at the registers once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
