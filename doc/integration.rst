@@ -518,9 +518,11 @@ What the views do not model
 * The SPEF has one extraction corner. SS and FF differ only in the Liberty that reads it.
 * The LEF has no antenna values on its pins, so the top's antenna repair does not see the
   gate area behind them.
-* The block is not signed off. ``signoff run`` passes, but the project's own clock check
-  fails on trunk wire below M6, the open item of ``signoff/pending``. It does not change a
-  port's timing in the models.
+* The block is not signed off. On release 1.2, whose views these are, ``signoff run``
+  passes, but the project's own clock check fails on trunk wire below M6. The flow after
+  it puts every trunk on M6 and M7, and its ``signoff run`` is open on seven
+  corner-spacing faults at trunk stubs (``signoff/pending``). No view was built from that
+  database.
 
 Kit tightening
 --------------

@@ -18,6 +18,36 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - sixth ECO round (second form) without the seventh, on the release 1.2 build, sign-off and own scripts
+     - 74fbace
+     - GDS, sign-off run: SIGNOFF OPEN (27 passed; routing and DRC open on the 7 corner-spacing rows of pending); every own script passes
+     - +33.4 setup (sign-off, both modes, all corners) / met
+     - 0
+     - +10.4 (sign-off, all corners)
+     - 0
+     - 3 M2 and 4 M3 corner-spacing faults in sign-off's routing check, M2.S.6 and M3.S.6 once each in its DRC; LVS clean
+     - 8,925 (sign-off figure)
+     - ``trunk-layers-eco.rst``
+   * - seventh ECO round (the other nets at the trunk stubs routed again) on the b0da886 build, sign-off
+     - f513b3b (taken out again)
+     - GDS, sign-off run stopped after routing and DRC: routing, LVS and parasitics fail on 4 converter trunks left open; routing's corner-spacing items and DRC pass
+     - +39.2 (flow extraction) / +419.4
+     - 0
+     - +3.4 core (flow extraction)
+     - 0
+     - 1 router violation (inside a trunk); 4 opens, 1 M6 spacing and 7 M7 minimum-area faults in sign-off's routing check
+     -
+     - ``trunk-layers-eco.rst``
+   * - sixth ECO round, second form (other nets' M6 and M7 wire left out of the scratch copy), on the release 1.2 build, sign-off and own scripts
+     - b0da886
+     - GDS, sign-off run: SIGNOFF FAIL on routing and DRC (7 corner-spacing faults at trunk stubs); every own script passes, 0 of 164 trunk nets below M6
+     - +33.4 setup (sign-off) / met
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0 router violations; 3 M2 and 4 M3 corner-spacing faults in sign-off's routing check, M2.S.6 and M3.S.6 once each in its DRC
+     - 
+     - ``trunk-layers-eco.rst``
    * - sixth ECO round (clock trunks routed alone on a scratch copy) on the release 1.2 build, sign-off and own scripts
      - d6f7c5c (taken out again)
      - GDS, sign-off run: SIGNOFF FAIL on routing, DRC and LVS (3 shorts at scratch markers); own clock check fails on 1 of 164 trunk nets

@@ -21,8 +21,8 @@ which passes the VDD pad at 75.843 um by only 67 nm, and it steps to y = 75.600 
 going down to M5 and M4 for 0.45 um. A step on M7 would have done the same on the trunk
 layers, but the router prices both alike and has no way to keep one net off some layers.
 
-Fix
----
+First form (commit d6f7c5c)
+---------------------------
 
 The new stage ``5_8_trunks`` (``flow/trunk_route.py``, ``flow/trunk_route.tcl``,
 ``flow/eco_trunks.tcl``) runs between the fifth round and the finish stage:
@@ -81,8 +81,8 @@ The trunk wire grew from 6,419 to 6,723 um and from 5,220 to 5,650 vias. The sta
 about 35 minutes at 8 threads (scratch route 11, repair 12, the rest extraction and
 timing), with a peak of 13 GB.
 
-The one net left
-----------------
+The one net left in the first form
+----------------------------------
 
 ``port_clk`` runs from the port clock gate to ``clkbuf_0_port_clk``. At the buffer's input
 its stub runs 1.6 um on M4 to x = 99.1 um before it rises. The windows of all trunk pins
@@ -90,8 +90,8 @@ are open to every trunk net, and the buffer's own output pin, on another trunk n
 beside its input, so the input net used the output pin's window. A route per net, with
 only that net's windows open, would close it. It was not run.
 
-Run and result
---------------
+Run of the first form
+---------------------
 
 At commit d6f7c5c, ``make THREADS=8 signoff`` in the build that held the release 1.2
 database ran only the new stage, the finish stage, ``signoff run`` and the own scripts.
@@ -122,3 +122,152 @@ full iteration count.
 At commit 9415890, which takes the round out, ``make THREADS=8 signoff`` in the same build
 ran the finish stage again from the fifth round's database and ended SIGNOFF PASS (29
 passed) with ``runs/signoff.csv`` unchanged from release 1.2.
+
+Second form (commit b0da886)
+----------------------------
+
+The round went back into the flow with three changes, each aimed at one fault of the first
+form:
+
+1. Other nets' wire on M6, V6 and M7 is left out of the scratch copy altogether. Only
+   their shapes near a trunk pin stay, as obstructions on the pin layers (103,073
+   obstructions, against 144,598). As obstructions on M6 they had held the trunks in
+   markers that the route could not clear, some of them against the supply.
+2. The scratch route runs to the router's own end, and the stage stops if a marker is left
+   against the supply or between two trunks (``FLW-0166``). That test, run by hand on the first
+   form's marker report, stops as it should::
+
+       [ERROR FLW-0166] The trunk route left 7 markers against the supply or another trunk.
+
+3. The nets to be routed again are those within 80 nm of a trunk on M6 and M7 and within
+   60 nm on M2 to M5, which takes in the corner and end-of-line rules of the lower metals
+   (40 to 48 nm). The first form used the layer's minimum spacing there.
+
+The scratch route fell from 1,066 violations to 10 by the seventh iteration, and those 10
+stayed to the end. All of them are on M4 at two trunk stubs against obstructions (the
+neighbouring nets' shapes near a pin), none against the supply or another trunk. The merge
+listed 2,265 nets to route again, and their route ended clean in four iterations::
+
+    [INFO FLW-0161] nets routed again around the trunks: 2265
+    [INFO FLW-0161] violations after the repair: 0
+    [INFO FLW-0161] trunk nets with more wire below M6 than their pin stubs: 0
+    [INFO FLW-0161] core_clk setup worst slack 39.2 ps
+    [INFO FLW-0161] core_clk hold worst slack 7.4 ps
+
+The stage gave the same figures on a copy (``build/scratch``) and in the flow. It took 37
+minutes at 8 threads, 18 of them in the scratch route. Because no net was left below M6,
+the route per net with only its own windows open, which the first form's ``port_clk``
+seemed to need, was written for the copy and then left out: it had nothing to do.
+
+``make THREADS=8 signoff`` at b0da886 rebuilt the stage, the finish stage, ran
+``signoff run`` and the own scripts. Every own script passed, the clock check at SS, TT
+and FF included. ``signoff run`` passed LVS and the other checks, with setup +33.4 ps and
+hold +10.4 ps, but failed routing and DRC on seven corner-spacing faults at trunk stubs::
+
+    FAIL  routing      5 of 7 items passed, 928 s
+            fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: _05023_ and clock_split_55_net27153 at 108.423 5.067 um, ...
+            fail rules/Corner_Spacing/M3: 4 in .../routing/violations.txt: _02856_ and clock_split_30_net27128 at 86.139 56.721 um, ...
+    FAIL  drc          3 of 5 items passed, 966 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (174.30, 137.33) in geometry_decoder; stock blocks have none
+
+Each of the seven other nets had been routed again in the repair. While the trunks are held
+as special shapes, the router does not apply the corner rule between them and a wire, so
+these nets ended 10 to 20 nm from a stub's corner.
+
+Seventh round: mending the markers at the trunks
+------------------------------------------------
+
+The stage ``5_9_mend`` (``flow/eco_mend.tcl``, in commits 7444fc8 to f513b3b) ran the
+router's own check (``drt::check_drc``) on the whole trunk round's database, kept the
+markers between a trunk net and another net, and routed those other nets again with the
+trunks as ordinary wires. It then checked again, measured every trunk's wire below M6 and
+extracted and timed the database.
+
+On the trunk round's database the check found 223 markers, 7 of them between a trunk and
+another net, the same seven that sign-off had reported. Of the others, 5 lie inside one
+trunk, a minimum-width and rectangle fault on M6 of ``clknet_2_0_0_converter_clk`` at
+x 111.1, y 118.3 um, which the trunk round left and which sign-off did not judge. The stage
+(commits 7444fc8 and f513b3b) ran as follows::
+
+    [INFO FLW-0171] markers in all: 223, between a trunk and another net: 7, nets to route again: 7
+    [INFO FLW-0171] router violations after the route: 1
+    [INFO FLW-0171] markers in all after the route: 217, between a trunk and another net: 0
+    [INFO FLW-0171] trunk net clknet_2_0_0_converter_clk: 3.2 um below M6 for 3 terminals
+    [INFO FLW-0171] trunk net clknet_3_2__leaf_converter_clk: 3.2 um below M6 for 3 terminals
+    [INFO FLW-0171] core_clk hold worst slack 3.4 ps
+
+The seven nets were routed clear of the stubs, but the router also worked on the older
+markers inside the converter trunk, with the trunks now ordinary wires, and rerouted five
+trunk nets of the converter there. At first it stopped on its own residual count (one M6
+spacing fault inside ``clock_split_1_net27099``, on a copy), so f513b3b made the marker
+checks decide instead. ``make THREADS=8 signoff`` at f513b3b then showed the damage:
+the corner-spacing faults and the DRC items were gone, but four trunks were open::
+
+    FAIL  routing      4 of 7 items passed, 894 s
+            fail opens: 4 of 76322 signal nets open: clock_split_1_net27099 (clkbuf_2_0_0_converter_clk/A on M1 at 109.539 118.395 um does not reach clkbuf_2_1_0_converter_clk/A), ...
+            fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: clock_split_1_net27099 at 110.604 118.288 um
+            fail rules/Min_Area/M7: 7 in .../routing/violations.txt: clknet_2_1_0_converter_clk at 111.952 116.048 um, ...
+    PASS  drc          3 of 3 items passed, 956 s
+
+Sign-off's LVS and parasitics checks failed on the same four nets. The stage's own test of
+the result (``design_is_routed``) had passed, so it misses an open that the router leaves
+inside a net.
+
+A second step was tried on a copy, with scripts that were not committed: the five changed trunk wires were put back from the
+trunk round's database, and the marker check run again. It found 17 markers between those
+trunks and other nets, which the mend's route had moved into the space that the trunks
+had left, and 238 markers in all against 217::
+
+    [ERROR FLW-0177] 17 markers between a trunk and another net after the trunk wires were put back.
+
+The seventh round was therefore taken out of the flow again (74fbace), and the flow is that
+of b0da886. The seven corner-spacing faults stand in ``signoff/pending`` in place of the
+clock-layer row. A mend that can work needs the trunks held while the seven nets are routed,
+with their lower-layer shapes widened by the corner spacing (20 nm on M2 and M3), since the
+router does not apply the corner rule to held shapes. The M6 fault inside
+``clknet_2_0_0_converter_clk`` should be cleared in the trunk round itself. Neither was run.
+
+Result
+------
+
+At commit 74fbace, with the seventh round taken out and the four corner-spacing rows in
+``signoff/pending``, ``make THREADS=8 signoff`` in the same build rebuilt the finish stage
+from the trunk round's database, ran ``signoff run`` and the own scripts, and exited 0::
+
+    OPEN  routing      5 of 7 items passed, 827 s
+    OPEN  drc          3 of 5 items passed, 1010 s
+    SIGNOFF OPEN geometry_decoder (not signed off): 27 passed; open: routing, drc; not applicable: frozen, antenna, levels, faults, record
+
+    [INFO FLW-0083] clock nets above the leaf buffers 164, routed 164
+    [INFO FLW-0089] SS worst clock net pin slew 43.3 ps (clock_sram_8/A), 0 of 576 over 50 ps
+    [INFO FLW-0086] Clock checks passed at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (eb7e273)
+     - Sixth round (74fbace)
+   * - trunk nets with wire below M6 beyond their stubs
+     - 40 of 164
+     - 0 of 164
+   * - clock wire on M4 / M5 / M6 / M7 (um)
+     - 936 / 306 / 2,606 / 3,371
+     - 803 / 136 / 2,884 / 3,643
+   * - sign-off setup / hold (ps)
+     - +33.1 / +7.3
+     - +33.4 / +10.4
+   * - buffer inputs above the leaves, worst at SS / TT / FF (ps)
+     - 47.5 / 45.6 / 46.2
+     - 43.3 / 41.2 / 41.6
+   * - core insertion / skew at SS (ps)
+     - 302.0 / 58.6
+     - 293.9 / 52.4
+   * - IR drop VDD / VSS
+     - 2.11% / 2.16%
+     - 2.11% / 2.16%
+   * - sign-off routing and DRC
+     - pass
+     - open: 7 corner-spacing faults (M2.S.6 and M3.S.6 once each in the deck's windows)
+
+The hand-off views were not built again on this database.

@@ -10,40 +10,41 @@ It is a flat ASAP7 block of about 50,000 cells and 19 SRAMs, for 900 MHz on `cor
 
 ![Routed layout: placed cells in grey, SRAMs in blue, the clock trunks on M6 and M7 in red](runs/final_route.png)
 
-Release 1.2 is **not signed off**. `signoff run` on its database ends SIGNOFF PASS (29
-checks pass; frozen, antenna, levels, faults and record not applicable), but the project's
-own clock check fails on one item: 40 of the 164 clock nets above the leaf buffers have wire
-below M6. The design counts as signed off only when that check passes too. `signoff/pending`
-lists the item with its six attempts, best figure and cause. The clock-net slew, open in
-release 1.1 with nine pins up to 76.7 ps, is closed by a fifth ECO round that moves one
-cell of each slow clock net (`runs/clock-slew-eco.rst`): no clock pin is over 50 ps at SS,
-TT or FF.
+The block is **not signed off**. On the flow of this commit every clock net above the leaf
+buffers is routed on M6 and M7, and every one of the project's own checks passes, but
+`signoff run` ends SIGNOFF OPEN: seven corner-spacing faults on M2 and M3, where another
+net's wire ends 10 to 20 nm from a clock trunk's pin stub, fail its routing and DRC checks.
+`signoff/pending` lists them with their cause. They come from the sixth ECO round
+(`runs/trunk-layers-eco.rst`), which routes the trunks alone on a scratch copy of the
+routed database and then the nets that crowd them. Release 1.2 (tag `v1.2`) stays the
+current release. Its `signoff run` passes, but 40 of its 164 trunk nets have wire below M6.
 
 ## Targets and measured results
 
-Every figure below comes from the run of commit eb7e273 (`runs/clock-slew-eco.rst`). The
-build folder held the release 1.1 database, and `make signoff` at 8 threads ran the new
-fifth ECO round and the finish stage on it, every earlier stage keeping its content stamp,
-then the whole `signoff run` (recorded in `runs/signoff.csv`) and the own scripts. Figures
+Every figure below comes from the run of commit 74fbace (`runs/trunk-layers-eco.rst`). The
+build folder held the release 1.2 database, and `make signoff` at 8 threads ran the sixth
+ECO round and the finish stage on it, every earlier stage keeping its content stamp, then
+the whole `signoff run` (recorded in `runs/signoff.csv`) and the own scripts. The figures
+of release 1.2 are in the README of tag `v1.2`. Figures
 on SRAM paths rest on the typical-only SRAM views and are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 900 MHz, fabric clock 600 MHz at SS, 0.63 V, 100 C, 5% OCV and 4% aging | setup slack at least 0, both modes | +33.1 ps (`s_axis_tvalid` into the dispatcher's skid register); TT +207.3, FF +287.8 ps | sign-off slack |
-| Hold at SS, TT and FF | slack at least 0 | +7.3 ps at FF (a scan path in lane 0's decoder); SS +27.1, TT +18.5 ps | sign-off slack |
-| Scan shift at 100 MHz, full scan and clock gating | `shift` mode met; every chain flushes | setup +341.5 ps, hold +7.3 ps; 16 chains (14 x 435-436 on `core_clk`, 2 x 590-591 on `fabric_clk`) flushed in simulation | sign-off slack, `make scan-shift` |
+| Core clock 900 MHz, fabric clock 600 MHz at SS, 0.63 V, 100 C, 5% OCV and 4% aging | setup slack at least 0, both modes | +33.4 ps (`s_axis_tvalid` into the dispatcher's skid register); TT +206.7, FF +287.9 ps | sign-off slack |
+| Hold at SS, TT and FF | slack at least 0 | +10.4 ps at FF (a scan path from the output FIFO into an `m_axis_tdata` register); SS +27.5, TT +17.7 ps | sign-off slack |
+| Scan shift at 100 MHz, full scan and clock gating | `shift` mode met; every chain flushes | setup +341.9 ps, hold +10.4 ps; 16 chains (14 x 435-436 on `core_clk`, 2 x 590-591 on `fabric_clk`) flushed in simulation | sign-off slack, `make scan-shift` |
 | Uncertainty: setup 33 ps core, 50 ps fabric; hold 8 ps | in the SDC of both modes | applied | sign-off sdc |
-| Port budgets: `s_axis` 500 ps, `m_axis` 445 ps, AHB 667 ps each way, `npu_in` 915 ps, `npu_out` 835 ps | met from the mean clock arrival | met; port-register skew 18.8 ps core (at most 55.6), 20.6 ps fabric (at most 83.3) at SS | sign-off slack, sdc, clocks |
-| Transition, data nets, every corner | at most 100 ps | 94.8 ps at SS (`_47465_/A2`), 83.0 ps at TT, 78.3 ps at FF | sign-off electrical |
-| Transition, clock nets, every corner | at most 50 ps | register and SRAM clock pins 44.1 / 38.7 / 37.2 ps at SS / TT / FF; buffer inputs on the nets above the leaves 47.5 / 45.6 / 46.2 ps; 0 pins over | sign-off clocks (TT, 38.66 ps), `make check-clock` |
-| Core clock insertion delay and skew | at most 350 and 80 ps | 302.0 and 58.6 ps at SS | `make check-clock` |
-| Every clock net above the leaf-driving buffers on M6 and M7 | every one | **open**: 124 of 164; 40 have 3.1 to 31.0 um below M6 beyond their pin stubs | `make check-clock` |
-| Clock wire length by layer | reported | M2 4,400, M3 6,769, M4 936, M5 306, M6 2,606, M7 3,371 um | `make check-clock` |
+| Port budgets: `s_axis` 500 ps, `m_axis` 445 ps, AHB 667 ps each way, `npu_in` 915 ps, `npu_out` 835 ps | met from the mean clock arrival | met; port-register skew 18.0 ps core (at most 55.6), 20.4 ps fabric (at most 83.3) at SS | sign-off slack, sdc, clocks |
+| Transition, data nets, every corner | at most 100 ps | 97.9 ps at SS (`place21230/A`), 82.9 ps at TT, 78.3 ps at FF | sign-off electrical |
+| Transition, clock nets, every corner | at most 50 ps | register and SRAM clock pins 44.1 / 38.7 / 37.2 ps at SS / TT / FF; buffer inputs on the nets above the leaves 43.3 / 41.2 / 41.6 ps; 0 pins over | sign-off clocks (TT, 38.66 ps), `make check-clock` |
+| Core clock insertion delay and skew | at most 350 and 80 ps | 293.9 and 52.4 ps at SS | `make check-clock` |
+| Every clock net above the leaf-driving buffers on M6 and M7 | every one | met: 164 of 164, none with wire below M6 beyond its pin stubs | `make check-clock` |
+| Clock wire length by layer | reported | M2 4,283, M3 6,722, M4 803, M5 136, M6 2,884, M7 3,643 um (M2 to M5 on the leaf nets and the trunks' pin stubs) | `make check-clock` |
 | SLVT share | at most 25% of instances | 0.7% (513 of 74,121 cells) | `make check-clock` |
 | Outline: rectangle, 1.6:1, long side east-west, 52% starting utilization | as stated; die at most 35,460 um2 | core 232.74 x 145.26 um (1.602), die 237.06 x 149.58 um = 35,459 um2, 51.99% at the floorplan | sign-off goals, `make check-floorplan` |
 | Layers: signals M1 to M7, power M8 and M9 | no signal above M7 | 0 nets above M7, supply on M8 and M9 only | sign-off routing |
 | Static IR drop at SS, macros at their stated power | at most 2.5% a rail | VDD 2.11% (13.3 mV at the lane 0 point queue), VSS 2.16% (13.6 mV at the lane 2 point queue); 82.5 mW at SS | sign-off ir, power |
-| DRC and LVS | no class beyond a stock block's; clean | no judged DRC class (34,829 markers in stock classes); LVS clean; 0 router violations, 0 routing faults in sign-off | sign-off drc, lvs, routing |
+| DRC and LVS | no class beyond a stock block's; clean | **open**: M2.S.6 and M3.S.6 once each in the deck's 72 windows (35,161 markers in stock classes); 3 M2 and 4 M3 corner-spacing faults in sign-off's routing check, no short or open; LVS clean | sign-off drc, lvs, routing |
 | Throughput of the sustained workload | at most 8 core cycles a point | 4.371 cycles a point (16.6 bins a point) | sign-off bench, goals |
 | Size | about 50,000 cells (ceiling 100,000), 19 SRAMs | 53,641 cells synthesized (50,126 without buffers and ties), 74,274 placed, 19 SRAMs | sign-off size, placement |
 | Function, equivalence, crossings, gate level | pass | bench 16 of 16, RTL comparison, equivalence, 2,425 crossings, gate-level bench from four starts: pass | sign-off |
@@ -63,7 +64,7 @@ on SRAM paths rest on the typical-only SRAM views and are estimates.
 | `model/` | the reference encoder, decoder and scene, which generate `tests/cases/` |
 | `kit/` | the script that tightens the kit's Liberty at build time |
 | `constraints/` | sign-off SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing, the five ECO rounds, finish and hand-off, in Tcl, and the flow's own SDC |
+| `flow/` | synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing, the six ECO rounds, finish and hand-off, in Tcl, and the flow's own SDC |
 | `scripts/` | the own checks: floorplan and scan, clock tree, scan-shift and four-state simulations |
 | `signoff/` | sign-off configuration, the locked limits, the feed points and the open items |
 | `runs/` | the runs table, run records and the sign-off figures |
@@ -78,7 +79,7 @@ SymbiYosys, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scrip
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's check of the cases, sign-off's lock, design, bench, mutants and coverage, the flow through global placement with its fail-on checks, the floorplan check, `signoff run --early` on the placed database and the four-state reset simulation |
-| `make signoff` | the flow from synthesis to GDS, the whole `signoff run` (recorded in `runs/signoff.csv`) and the own scripts (`make own-checks`) on the final database; about 105 min for the flow and 25 min for sign-off and the own scripts at 8 threads |
+| `make signoff` | the flow from synthesis to GDS, the whole `signoff run` (recorded in `runs/signoff.csv`) and the own scripts (`make own-checks`) on the final database; about 140 min for the flow and 30 min for sign-off and the own scripts at 8 threads |
 | `make handoff` | GDS, netlist (also with supply pins), LEF abstract, Liberty for SS, TT and FF, SPEF for SS and FF and a stand-alone SDC per mode and corner in `build/handoff/`, each read back by a second tool (`doc/integration.rst`) |
 | `make mutant-proofs` | the proofs of `formal/` |
 | `make place picture`, `make picture-final` | the flow through placement, and the pictures of the placed and the routed layout |
@@ -91,34 +92,35 @@ a stage run at another thread count is built again.
 
 ## Status
 
-Release 1.2 is declared on this commit (git tag `v1.2`), from the routed database that
-`runs/clock-slew-eco.rst` describes. It differs from release 1.1 (tag `v1.1`) by a fifth
-ECO round, which makes every clock buffer above the leaves SLVT and moves six clock
-buffers so that no clock-net pin is over 50 ps, and by the documents and records. `signoff
-run` ends SIGNOFF PASS on it, and `make own-checks` fails on the clock check alone
-(floorplan, scan shift and four-state reset pass), so `make signoff` exits non-zero and the
-block is not signed off. The figures above come from the run of eb7e273. Commit 15b9b3f
-added the documents and records, and its own `make signoff` in the same clone rebuilt
-nothing and ended SIGNOFF PASS with `runs/signoff.csv` unchanged and the own scripts as
-above; `signoff run --release` on it also ended SIGNOFF PASS (30 checks, the lock and
-record checks included). The commit after it, which records this, carries the tag.
+Release 1.2 (tag `v1.2`, on commit 4033126) is the current release. Its database passes
+`signoff run` (SIGNOFF PASS), and `make own-checks` fails on the clock check alone, with 40
+of 164 trunk nets below M6. No release is declared on this commit, because neither
+database is signed off and the hand-off views were not built again: `build/handoff/` and
+the figures of `doc/integration.rst` are still those of release 1.2.
 
-Closed: the DRC faults at the SRAM supply stacks, the VSS drop at the lane 1 FIFO SRAM (now
-2.16%), the data slew at SS (a third ECO round buffers the 13 slow feed-through flop
-outputs, `runs/slew-eco.rst`), the clock slew at SS, TT and FF on every clock pin, the
-buffers' inputs above the leaves included (`runs/clock-slew-eco.rst`), the hand-off views
-with a read-back of each, all passing (`doc/integration.rst`), the reset tests that the
-requirements name and the proofs of two surviving mutants (`doc/verification.rst`).
+The flow of this commit adds the sixth ECO round (stage `5_8_trunks`) to release 1.2's.
+`make signoff` at 74fbace, in the build that held the release 1.2 database, ran that
+round, the finish stage, `signoff run` and the own scripts, and exited 0: SIGNOFF OPEN
+(27 checks pass, routing and DRC are open on the rows of `signoff/pending`), and the
+clock, floorplan, scan-shift and four-state checks all pass. A run from an empty build
+folder was not made for this commit.
 
-Open, in `signoff/pending` with its figure and cause, after six attempts:
+Closed: the clock trunk layers (`runs/trunk-layers-eco.rst`), the DRC faults at the SRAM
+supply stacks, the VSS drop at the lane 1 FIFO SRAM (now 2.16%), the data slew at SS (a
+third ECO round buffers the 13 slow feed-through flop outputs, `runs/slew-eco.rst`), the
+clock slew at SS, TT and FF on every clock pin, the buffers' inputs above the leaves
+included (`runs/clock-slew-eco.rst`), the hand-off views of release 1.2 with a read-back of
+each, all passing (`doc/integration.rst`), the reset tests that the requirements name and
+the proofs of two surviving mutants (`doc/verification.rst`).
 
-- Clock layers: 40 of 164 nets above the leaf buffers have 3.1 to 31.0 um below M6. Of
-  that wire, 131 um lies under M9 strap columns, where the supply via stacks leave no
-  straight M6 track for a trunk, 41 um at the SRAMs, and 169 um elsewhere, pin stubs
-  included (for example a 15.8 um M4 run of lane 1's root net in its strip), for a reason
-  not found. A sixth attempt routed the trunks alone on a scratch copy and left only 1 of
-  164 nets below M6, but its database failed sign-off's routing, DRC and LVS with 3 shorts,
-  so it was taken out of the flow (`runs/trunk-layers-eco.rst`).
+Open, in `signoff/pending` with its figures and cause:
+
+- Corner spacing at the trunk stubs: 3 faults on M2 and 4 on M3 in sign-off's routing
+  check, two of them also in its DRC windows (M2.S.6, M3.S.6). The sixth round routes
+  the crowding nets again while the trunks are held as special shapes, and the router
+  applies no corner rule between a special shape and a wire. A seventh round that routed
+  the seven nets again cleared them, but it also rerouted five converter trunks around an
+  older fault inside one of them and left four open, so it was taken out of the flow.
 
 RTL freeze: `rtl/` is frozen as of commit f5ce7bb. The one later change (commit 9e65de5)
 makes the RTL assertions wait for the first reset in simulation, and leaves the synthesized
@@ -132,4 +134,8 @@ the AHB slave's request re-raise shows only if a master changes `ahb_hwdata` in 
 which AHB-Lite forbids, and the converter's clock-gate enable shows only in `m_axis_tdata`
 while `m_axis_tvalid` is low. The timing models hold one clock-to-output arc per output, so
 hold at the SoC top against them is optimistic where an output also has a much shorter path
-(`s_axis_tready`, see `doc/integration.rst`). Placement was not run at three lanes.
+(`s_axis_tready`, see `doc/integration.rst`). Placement was not run at three lanes. The router's own check
+(`drt::check_drc`) finds 223 markers on the sixth round's database that sign-off's routing
+check does not report, 5 of them inside the converter trunk `clknet_2_0_0_converter_clk`
+on M6. The sixth round's test of its result (`design_is_routed`) does not see an open
+inside a net, which only sign-off's LVS and routing checks found on the seventh round.
