@@ -213,10 +213,10 @@ Sign-off's LVS and parasitics checks failed on the same four nets. The stage's o
 the result (``design_is_routed``) had passed, so it misses an open that the router leaves
 inside a net.
 
-A second step was tried on a copy, with scripts that were not committed: the five changed trunk wires were put back from the
-trunk round's database, and the marker check run again. It found 17 markers between those
-trunks and other nets, which the mend's route had moved into the space that the trunks
-had left, and 238 markers in all against 217::
+A second step was tried on a copy, with scripts that were not committed: the five changed
+trunk wires were put back from the trunk round's database, and the marker check run again.
+It found 17 markers between those trunks and other nets, which the mend's route had moved
+into the space that the trunks had left, and 238 markers in all against 217::
 
     [ERROR FLW-0177] 17 markers between a trunk and another net after the trunk wires were put back.
 
