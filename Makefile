@@ -157,15 +157,36 @@ $(FLOW_OUT)/5_7_clock.odb: $(FLOW_COMMON) \
 # The trunks are routed alone on a scratch copy and merged back (flow/trunk_route.py).
 TRUNK_FILES = TRUNK_SOURCE=$(FLOW_OUT)/5_7_clock.odb TRUNK_SCRATCH=$(FLOW_OUT)/5_8_trunks_scratch.odb \
 	TRUNK_ROUTED=$(FLOW_OUT)/5_8_trunks_routed.odb TRUNK_HELD=$(FLOW_OUT)/5_8_trunks_held.odb \
-	TRUNK_REPAIRED=$(FLOW_OUT)/5_8_trunks_repaired.odb TRUNK_RESULT=$(FLOW_OUT)/5_8_trunks_merged.odb TRUNK_MARGIN=0.2
+	TRUNK_REPAIRED=$(FLOW_OUT)/5_8_trunks_repaired.odb TRUNK_RESULT=$(TRUNK_MERGED) TRUNK_MARGIN=0.2
+TRUNK_MERGED = $(FLOW_OUT)/5_8_trunks_merged.odb
+TRUNK_MARKERS = $(FLOW_OUT)/reports/5_8_trunks_markers.rpt
+# The nets at corner faults next to a trunk stub are routed again around the trunks held
+# once more, in a second pass of the same steps (flow/trunk_route.py, corner faults).
+TRUNK_MEND_FILES = TRUNK_SOURCE=$(FLOW_OUT)/5_7_clock.odb TRUNK_ROUTED=$(FLOW_OUT)/5_8_trunks_routed.odb \
+	TRUNK_HELD=$(FLOW_OUT)/5_8_trunks_mend_held.odb TRUNK_REPAIRED=$(FLOW_OUT)/5_8_trunks_mend_repaired.odb \
+	TRUNK_RESULT=$(TRUNK_MENDED)
+TRUNK_MENDED = $(FLOW_OUT)/5_8_trunks_mended.odb
+TRUNK_MENDED_MARKERS = $(FLOW_OUT)/reports/5_8_trunks_mended_markers.rpt
 $(FLOW_OUT)/5_8_trunks.odb: $(FLOW_COMMON) \
 		$(call stamps,flow/trunk_route.py flow/trunk_route.tcl flow/eco_trunks.tcl $(SDC_FILES) $(FLOW_OUT)/5_7_clock.odb)
+	rm -f $(FLOW_OUT)/reports/5_8_trunks.rpt
 	( env $(TRUNK_FILES) TRUNK_STEP=prepare $(OPENROAD) -python flow/trunk_route.py \
 	  && env $(TRUNK_FILES) $(OPENROAD) flow/trunk_route.tcl \
 	  && env $(TRUNK_FILES) TRUNK_STEP=merge $(OPENROAD) -python flow/trunk_route.py \
 	  && env $(TRUNK_FILES) TRUNK_STEP=repair $(OPENROAD) flow/eco_trunks.tcl \
 	  && env $(TRUNK_FILES) TRUNK_STEP=release $(OPENROAD) -python flow/trunk_route.py \
-	  && env $(TRUNK_FILES) TRUNK_STEP=check $(OPENROAD) flow/eco_trunks.tcl ) > $(FLOW_OUT)/5_8_trunks.log 2>&1 \
+	  && env $(TRUNK_FILES) TRUNK_STEP=mark TRUNK_CHECKED=$(TRUNK_MERGED) TRUNK_MARKERS=$(TRUNK_MARKERS) \
+	    $(OPENROAD) flow/eco_trunks.tcl \
+	  && env $(TRUNK_MEND_FILES) TRUNK_STEP=rehold TRUNK_MARKERS=$(TRUNK_MARKERS) TRUNK_RESULT=$(TRUNK_MERGED) \
+	    $(OPENROAD) -python flow/trunk_route.py \
+	  && env $(TRUNK_MEND_FILES) TRUNK_STEP=repair $(OPENROAD) flow/eco_trunks.tcl \
+	  && env $(TRUNK_MEND_FILES) TRUNK_STEP=release $(OPENROAD) -python flow/trunk_route.py \
+	  && env $(TRUNK_MEND_FILES) TRUNK_STEP=mark TRUNK_CHECKED=$(TRUNK_MENDED) \
+	    TRUNK_MARKERS=$(TRUNK_MENDED_MARKERS) $(OPENROAD) flow/eco_trunks.tcl \
+	  && env $(TRUNK_MEND_FILES) TRUNK_STEP=markers TRUNK_CHECKED=$(TRUNK_MENDED) \
+	    TRUNK_MARKERS=$(TRUNK_MENDED_MARKERS) $(OPENROAD) -python flow/trunk_route.py \
+	  && env $(TRUNK_MEND_FILES) TRUNK_STEP=connect TRUNK_CHECKED=$(TRUNK_MENDED) $(OPENROAD) -python flow/trunk_route.py \
+	  && env $(TRUNK_MEND_FILES) TRUNK_STEP=check $(OPENROAD) flow/eco_trunks.tcl ) > $(FLOW_OUT)/5_8_trunks.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/5_8_trunks.log; exit 1)
 
 $(FLOW_OUT)/5_8_trunks.spef: $(FLOW_OUT)/5_8_trunks.odb

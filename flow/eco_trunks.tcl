@@ -3,9 +3,15 @@
 set flow_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
-# TRUNK_STEP=repair routes the listed nets again around the held trunks, and
-# TRUNK_STEP=check judges the database with the trunks released.
+# TRUNK_STEP=repair routes the listed nets again around the held trunks, TRUNK_STEP=mark
+# runs the router's own check, and TRUNK_STEP=check judges the database with the trunks
+# released.
 set step $::env(TRUNK_STEP)
+if {$step eq "mark"} {
+  read_db $::env(TRUNK_CHECKED)
+  drt::check_drc -output_file $::env(TRUNK_MARKERS)
+  exit
+}
 read_db [expr {$step eq "repair" ? $::env(TRUNK_HELD) : $::env(TRUNK_RESULT)}]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -15,9 +21,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_file $out_dir/reports/5_8_trunks.rpt
-if {$step eq "repair"} {
-  file delete $report_file
-}
 proc report_line {line} {
   set report [open $::report_file a]
   puts $report $line
@@ -34,6 +37,10 @@ if {$step eq "repair"} {
   set conflicts [lsearch -all -inline -not -exact [split [read $stream] \n] {}]
   close $stream
   report_line "nets routed again around the trunks: [llength $conflicts]"
+  if {[llength $conflicts] == 0} {
+    write_db $::env(TRUNK_REPAIRED)
+    exit
+  }
   global_route -start_incremental
   foreach name $conflicts {
     set net [$block findNet $name]
@@ -42,8 +49,9 @@ if {$step eq "repair"} {
     }
     odb::dbWire_destroy [$net getWire]
   }
-  global_route -end_incremental -congestion_report_file $out_dir/reports/5_8_trunks_congestion.rpt
-  detailed_route -output_drc $out_dir/reports/5_8_trunks_drc.rpt -verbose 1
+  set report [file rootname [file tail $::env(TRUNK_REPAIRED)]]
+  global_route -end_incremental -congestion_report_file $out_dir/reports/${report}_congestion.rpt
+  detailed_route -output_drc $out_dir/reports/${report}_drc.rpt -verbose 1
   set markers [detailed_route_num_drvs]
   report_line "violations after the repair: $markers"
   if {$markers > 0} {

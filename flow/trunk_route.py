@@ -13,6 +13,10 @@ The steps, by TRUNK_STEP:
            net of fixed shapes, as TRUNK_HELD, and the nets too close to a trunk listed
   release  TRUNK_REPAIRED with the trunks made ordinary nets again, connected as in
            TRUNK_SOURCE and given their wires from TRUNK_ROUTED, as TRUNK_RESULT
+  rehold   TRUNK_RESULT with the trunks held again, widened near the markers of
+           TRUNK_MARKERS between a trunk and another net, as TRUNK_HELD, and those nets listed
+  markers  no marker of TRUNK_MARKERS between a trunk of TRUNK_CHECKED and another net
+  connect  every signal net of TRUNK_CHECKED joined into one piece with all its pins
 """
 
 import os
@@ -75,8 +79,8 @@ def trunk_nets(block):
 # Wire shapes
 # Paths are taken at their rule's width and extended by half of it at both ends, a little
 # more than the wire where an end has its own extension.
-def wire_shapes(wire):
-    shapes = []
+def wire_shapes(wire, grouped=False):
+    pieces = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = None
@@ -101,25 +105,25 @@ def wire_shapes(wire):
                 half = width // 2
                 x1, x2 = sorted((last[0], point[0]))
                 y1, y2 = sorted((last[1], point[1]))
-                shapes.append((layer.getName(), x1 - half, y1 - half, x2 + half, y2 + half))
+                pieces.append([(layer.getName(), x1 - half, y1 - half, x2 + half, y2 + half)])
             last = point
         elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
             via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
             x, y = decoder.getPoint()[:2]
-            for box in via.getBoxes():
-                box_layer = box.getTechLayer()
-                if box_layer is not None:
-                    shapes.append((box_layer.getName(), x + box.xMin(), y + box.yMin(),
-                                   x + box.xMax(), y + box.yMax()))
+            pieces.append([(box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(),
+                            x + box.xMax(), y + box.yMax())
+                           for box in via.getBoxes() if box.getTechLayer() is not None])
             layer = decoder.getLayer()
             width = layer.getWidth()
             last = (x, y)
         elif opcode == odb.dbWireDecoder.RECT:
             at = decoder.getJunctionId()
             dx1, dy1, dx2, dy2 = (wire.getData(at + index) for index in range(4))
-            shapes.append((decoder.getLayer().getName(), last[0] + dx1, last[1] + dy1,
-                           last[0] + dx2, last[1] + dy2))
-    return shapes
+            pieces.append([(decoder.getLayer().getName(), last[0] + dx1, last[1] + dy1,
+                            last[0] + dx2, last[1] + dy2)])
+    if grouped:
+        return pieces
+    return [shape for piece in pieces for shape in piece]
 
 
 def overlaps(box, others):
@@ -360,6 +364,153 @@ def held_nets(trunks):
     return {name: net for name, net in trunks.items() if net.getNonDefaultRule() is not None}
 
 
+# Corner faults at the stubs
+# The router applies no corner spacing between a special shape and a wire, so the repair
+# left 7 faults of M2.S.6 and M3.S.6 (10 to 20 nm) between trunk stubs and rerouted nets.
+# The router's own check finds them once the trunks are ordinary wires again. The trunks
+# are then held once more, each held shape near such a marker is widened by its layer's
+# corner spacing, and the other net is routed again: the router's spacing to the wider
+# shape keeps every corner of the new wire that far from the real one. Widening every
+# stub in the first repair instead left 941 markers after the router's second pass (257
+# without), most on M4 and M5, and took the access points of neighbouring pins (DRT-1231).
+# The widening stops at the layer's spacing from the supply and from other
+# trunks, where no wire can go anyway, and the release brings back the real shapes.
+CORNER_SPACING = {"M2": 0.020, "M3": 0.020, "M4": 0.040, "M5": 0.040}
+MARKER_REACH = 0.1
+
+
+def trunk_markers(block, trunks, path):
+    dbu = block.getDbUnitsPerMicron()
+    faults = []
+    others = set()
+    names = []
+    with open(path) as stream:
+        for line in stream:
+            if line.strip().startswith("srcs:"):
+                names = [word[4:] for word in line.split() if word.startswith("net:")]
+            bbox = line.strip().split()
+            if bbox[:2] != ["bbox", "="]:
+                continue
+            trunk_names = [name for name in names if name in trunks]
+            other_names = [name for name in names if name not in trunks and name not in ("VDD", "VSS")]
+            if trunk_names and other_names:
+                x1, y1, x2, y2 = (round(float(word.strip("(),")) * dbu) for word in bbox[2:4] + bbox[5:7])
+                faults.append((bbox[-1], x1, y1, x2, y2))
+                others.update(other_names)
+            names = []
+    return faults, sorted(others)
+
+
+def widen_held(block, nets, faults):
+    tech = block.getDb().getTech()
+    dbu = block.getDbUnitsPerMicron()
+    shapes = {name: wire_shapes(net.getWire()) for name, net in nets.items()}
+    reach = round(MARKER_REACH * dbu)
+    near = [(layer_name, (x1 - reach, y1 - reach, x2 + reach, y2 + reach))
+            for layer_name, x1, y1, x2, y2 in faults]
+
+    # Fixed shapes of other nets, by layer
+    cell = 2000
+    fixed = {}
+
+    def add_fixed(owner, layer_name, box):
+        if layer_name not in CORNER_SPACING:
+            return
+        for gx in range(box[0] // cell, box[2] // cell + 1):
+            for gy in range(box[1] // cell, box[3] // cell + 1):
+                fixed.setdefault((layer_name, gx, gy), []).append((owner, box))
+
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    x, y = sbox.getViaXY()
+                    for box in via.getBoxes():
+                        if box.getTechLayer() is not None:
+                            add_fixed(net.getName(), box.getTechLayer().getName(),
+                                      (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                else:
+                    add_fixed(net.getName(), sbox.getTechLayer().getName(),
+                              (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()))
+    for name, net_shapes in shapes.items():
+        for layer_name, *box in net_shapes:
+            add_fixed(name, layer_name, tuple(box))
+
+    widened = {}
+    count = 0
+    for name, net_shapes in shapes.items():
+        result = []
+        for layer_name, x1, y1, x2, y2 in net_shapes:
+            if layer_name not in CORNER_SPACING or not overlaps(
+                    (x1, y1, x2, y2), [box for fault_layer, box in near if fault_layer == layer_name]):
+                result.append((layer_name, x1, y1, x2, y2))
+                continue
+            grow = round(CORNER_SPACING[layer_name] * dbu)
+            spacing = tech.findLayer(layer_name).getSpacing()
+            wide = (x1 - grow, y1 - grow, x2 + grow, y2 + grow)
+            around = (wide[0] - spacing, wide[1] - spacing, wide[2] + spacing, wide[3] + spacing)
+            keepouts = []
+            for gx in range(around[0] // cell, around[2] // cell + 1):
+                for gy in range(around[1] // cell, around[3] // cell + 1):
+                    for owner, (ox1, oy1, ox2, oy2) in fixed.get((layer_name, gx, gy), ()):
+                        if owner != name and overlaps(around, [(ox1, oy1, ox2, oy2)]):
+                            keepouts.append((ox1 - spacing, oy1 - spacing, ox2 + spacing, oy2 + spacing))
+            count += 1
+            pieces = [wide]
+            for keepout in keepouts:
+                pieces = [piece for box in pieces for piece in subtract(box, keepout)]
+            if pieces != [wide]:
+                result.append((layer_name, x1, y1, x2, y2))
+            result.extend((layer_name, *piece) for piece in pieces)
+        widened[name] = result
+    return widened, count
+
+
+def rehold(result, markers, reheld):
+    db, block = load(result)
+    trunks = trunk_nets(block)
+    nets = held_nets(trunks)
+    faults, others = trunk_markers(block, trunks, markers)
+    with open(reheld + ".conflicts", "w") as stream:
+        stream.write("".join(name + "\n" for name in others))
+    widened, count = widen_held(block, nets, faults)
+    hold(block, nets, widened)
+    odb.write_db(db, reheld)
+    print(f"markers between a trunk and another net: {len(faults)}, held shapes widened: {count}, "
+          f"nets to route again: {len(others)}")
+
+
+def no_markers(checked, markers):
+    db, block = load(checked)
+    faults, others = trunk_markers(block, trunk_nets(block), markers)
+    for layer_name, x1, y1, x2, y2 in faults:
+        print(f"marker between a trunk and another net on {layer_name} at {x1} {y1} {x2} {y2}")
+    print(f"markers between a trunk and another net: {len(faults)} ({', '.join(others)})")
+    if faults:
+        raise SystemExit(1)
+
+
+def subtract(box, cut):
+    x1, y1, x2, y2 = box
+    cx1, cy1, cx2, cy2 = cut
+    if cx1 >= x2 or cx2 <= x1 or cy1 >= y2 or cy2 <= y1:
+        return [box]
+    pieces = []
+    if cy1 > y1:
+        pieces.append((x1, y1, x2, cy1))
+    if cy2 < y2:
+        pieces.append((x1, cy2, x2, y2))
+    low, high = max(y1, cy1), min(y2, cy2)
+    if cx1 > x1:
+        pieces.append((x1, low, cx1, high))
+    if cx2 < x2:
+        pieces.append((cx2, low, x2, high))
+    return pieces
+
+
 def merge(source, routed, held):
     db, block = load(source)
     routed_db, routed_block = load(routed)
@@ -367,9 +518,16 @@ def merge(source, routed, held):
     conflicts = conflicting_nets(block, trunks)
     with open(held + ".conflicts", "w") as stream:
         stream.write("".join(name + "\n" for name in conflicts))
-    tech = db.getTech()
-    for net in held_nets(trunks).values():
-        shapes = wire_shapes(net.getWire())
+    nets = held_nets(trunks)
+    hold(block, nets, {name: wire_shapes(net.getWire()) for name, net in nets.items()})
+    odb.write_db(db, held)
+    print(f"trunk wires copied: {len(trunks)}, held: {len(nets)}, "
+          f"nets to route again around them: {len(conflicts)}")
+
+
+def hold(block, nets, shapes):
+    tech = block.getDb().getTech()
+    for name, net in nets.items():
         odb.dbWire_destroy(net.getWire())
         # The router takes a special net with guides for one to route, and stops (DRT-0218).
         net.clearGuides()
@@ -377,11 +535,8 @@ def merge(source, routed, held):
             iterm.disconnect()
         net.setSpecial()
         swire = odb.dbSWire_create(net, "ROUTED")
-        for layer_name, x1, y1, x2, y2 in shapes:
+        for layer_name, x1, y1, x2, y2 in shapes[name]:
             odb.dbSBox_create(swire, tech.findLayer(layer_name), x1, y1, x2, y2, "NONE")
-    odb.write_db(db, held)
-    print(f"trunk wires copied: {len(trunks)}, held: {len(held_nets(trunks))}, "
-          f"nets to route again around them: {len(conflicts)}")
 
 
 def release(source, repaired, routed, result):
@@ -404,12 +559,78 @@ def release(source, repaired, routed, result):
     print(f"trunk wires released: {len(trunks)}")
 
 
+# Connectivity
+# The router's own count of unrouted nets misses an open inside a routed net, which is how
+# four trunks came out of one trial round. Every shape of a net's wire, each via as one
+# piece, and every pin must join into one group.
+def open_nets(block):
+    opens = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        pins = []
+        for iterm in net.getITerms():
+            pins.append([(layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                         for layer, rect in iterm.getGeometries()])
+        for bterm in net.getBTerms():
+            pins.append([(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                         for bpin in bterm.getBPins() for box in bpin.getBoxes()])
+        if len(pins) < 2:
+            continue
+        if net.getWire() is None:
+            opens.append((net.getName(), len(pins)))
+            continue
+        pieces = wire_shapes(net.getWire(), grouped=True) + pins
+        groups = count_groups(pieces)
+        if groups > 1:
+            opens.append((net.getName(), groups))
+    return opens
+
+
+def count_groups(pieces):
+    parent = list(range(len(pieces)))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    cell = 1000
+    grid = {}
+    for index, piece in enumerate(pieces):
+        for layer_name, x1, y1, x2, y2 in piece:
+            for gx in range(x1 // cell, x2 // cell + 1):
+                for gy in range(y1 // cell, y2 // cell + 1):
+                    for other, (ox1, oy1, ox2, oy2) in grid.get((layer_name, gx, gy), ()):
+                        if x1 <= ox2 and ox1 <= x2 and y1 <= oy2 and oy1 <= y2:
+                            parent[find(other)] = find(index)
+                    grid.setdefault((layer_name, gx, gy), []).append((index, (x1, y1, x2, y2)))
+    return len({find(index) for index in range(len(pieces))})
+
+
+def connect(path):
+    db, block = load(path)
+    opens = open_nets(block)
+    for name, groups in opens:
+        print(f"open net {name}: {groups} separate groups of wire and pins")
+    print(f"nets with an open: {len(opens)}")
+    if opens:
+        raise SystemExit(1)
+
+
 if __name__ == "__main__":
     step = os.environ["TRUNK_STEP"]
     if step == "prepare":
         prepare(os.environ["TRUNK_SOURCE"], os.environ["TRUNK_SCRATCH"], float(os.environ["TRUNK_MARGIN"]))
     elif step == "merge":
         merge(os.environ["TRUNK_SOURCE"], os.environ["TRUNK_ROUTED"], os.environ["TRUNK_HELD"])
+    elif step == "rehold":
+        rehold(os.environ["TRUNK_RESULT"], os.environ["TRUNK_MARKERS"], os.environ["TRUNK_HELD"])
+    elif step == "markers":
+        no_markers(os.environ["TRUNK_CHECKED"], os.environ["TRUNK_MARKERS"])
+    elif step == "connect":
+        connect(os.environ["TRUNK_CHECKED"])
     elif step == "release":
         release(os.environ["TRUNK_SOURCE"], os.environ["TRUNK_REPAIRED"], os.environ["TRUNK_ROUTED"],
                 os.environ["TRUNK_RESULT"])
