@@ -15,4 +15,4 @@ geometry_decoder,power_mw,82.5487
 geometry_decoder,setup_slack_ns,0.033367
 geometry_decoder,synth_cells,53641
 geometry_decoder,timed_endpoints,33825
-geometry_decoder,wire_length_um,540293
+geometry_decoder,wire_length_um,540294
