@@ -29,7 +29,7 @@ stays open until its cover has run and passed. The status column says where that
        checks that no read meets a pending write-back.
      - bench ``structure`` (case ``one_bin_elements``, a, b, a within one word, and a stall
        inside an element)
-     - closed: passes at commit 8065ca2
+     - closed: passes at commit 8065ca2 and in the sign-off run of c6c447d
    * - DR-2
      - Depth-first order H, G, P, Q, X, Y with X a leaf and Y the second child of P. Y's
        three-parent prediction needs P, G and H, but the flops hold Q, P and G.
@@ -39,14 +39,14 @@ stays open until its cover has run and passed. The status column says where that
        inside the next node's bins. At most 85 nodes can wait, and a push beyond that ends the
        slice with a stack-overflow error.
      - bench ``structure`` (case ``deep_pop``) and ``errors`` (case ``stack_overflow``)
-     - closed: both pass at commit 8065ca2
+     - closed: both pass at commit 8065ca2 and in the sign-off run of c6c447d
    * - DR-3
      - Lanes 0 and 1 finish slices together and their beats interleave. Without a stream
        identifier the beats between two ``m_axis_tlast`` mix two slices.
      - medium
      - ``m_axis_tid`` carries the lane, and ``m_axis_tlast`` ends that lane's slice.
      - bench ``workload`` (slices checked per ``m_axis_tid``)
-     - closed: passes at commit 8065ca2
+     - closed: passes at commit 8065ca2 and in the sign-off run of c6c447d
    * - DR-4
      - A core reset while the fabric holds a request stalls the bus for the whole reset, then
        completes the write with OKAY, or twice. A short fabric reset during a read lets the
@@ -56,7 +56,7 @@ stays open until its cover has run and passed. The status column says where that
        ready, including one already waiting. Each side of the bridge leaves reset only once
        the other side's handshake signal is low.
      - bench ``bridge_reset_phases``, ``core_reset``, ``fabric_reset``
-     - closed: all three pass at commit 8065ca2
+     - closed: all three pass at commit 8065ca2 and in the sign-off run of c6c447d
    * - DR-5
      - At power-up a lane's clock-gate enable is 0, so the lane never sees an edge during reset
        and keeps random pointers.
@@ -64,7 +64,8 @@ stays open until its cover has run and passed. The status column says where that
      - The internal reset is ORed into every clock-gate enable.
      - sign-off gate-level runs from random starts, and the four-state simulation after reset
      - closed: the four-state simulation passes, and sign-off's gate-level runs from three
-       random starts and all ones pass on the final netlist of commit 4af065b
+       random starts and all ones pass on the final netlist of commit 4af065b and again in
+       the sign-off run of c6c447d
    * - DR-6
      - With a synchronizer of plain flops, ``s_axis_tready`` falls only four edges after the
        pin, so beats accepted in between are dropped.
@@ -74,7 +75,7 @@ stays open until its cover has run and passed. The status column says where that
        Beats accepted in the two cycles between the pin falling and the internal reset are
        discarded with the rest of the block's slices, as the interface states.
      - bench ``core_reset``
-     - closed: passes at commit 8065ca2
+     - closed: passes at commit 8065ca2 and in the sign-off run of c6c447d
    * - DR-7
      - A truncated slice is read to its end, the FIFO looks empty, and the next slice is taken
        as the rest of it. A corrupt child count that overflows the stack does the same.
@@ -83,7 +84,7 @@ stays open until its cover has run and passed. The status column says where that
        corrupt code ends the slice, discards its rest and flags the error in an extra last
        beat (DR-15) and in ``ERRORS``.
      - bench ``errors`` (truncated, overflow and corrupt slices, each followed by a good one)
-     - closed: passes at commit 8065ca2
+     - closed: passes at commit 8065ca2 and in the sign-off run of c6c447d
    * - DR-8
      - Four macros in one column need 139.2 um against a core of about 143.6 um, less at three
        lanes.
@@ -102,8 +103,8 @@ stays open until its cover has run and passed. The status column says where that
      - The dispatcher's and output FIFO's port registers sit behind a clock gate of their own
        at the lanes' depth.
      - port skew after every clock-tree build
-     - closed: port skew on the routed database is 26.2 ps (core) and 28.0 ps (fabric) at SS,
-       and sign-off's port-register items pass (``runs/first-full-pass.rst``)
+     - closed: port skew is 18.0 ps (core) and 20.4 ps (fabric) at SS in the sign-off run of
+       c6c447d, and sign-off's port-register items pass (``runs/trunk-layers-eco.rst``)
    * - DR-10
      - The kit's pins carry their own 320 ps ``max_transition``, so lowering only the library
        default changes nothing. The SRAM views got no aging.
@@ -111,10 +112,10 @@ stays open until its cover has run and passed. The status column says where that
      - The kit script rewrites every pin's ``max_transition`` to 100 ps at SS, TT and FF and
        raises SS delays by 4%. The SDC sets the 50 ps clock limit and the SRAMs' aging.
      - the kit script's own check, and sign-off's electrical check
-     - closed: the kit check and sign-off's electrical check pass on the run of eb7e273 (no
-       data pin over 100 ps, worst 94.8 ps at SS), and the own clock check finds no clock pin
-       over 50 ps at SS, TT or FF, the buffers above the leaves included (worst 47.5 ps at
-       SS, ``runs/clock-slew-eco.rst``)
+     - closed: the kit check and sign-off's electrical check pass on the run of c6c447d (no
+       data pin over 100 ps, worst 97.9 ps at SS), and the own clock check finds no clock pin
+       over 50 ps at SS, TT or FF, the buffers above the leaves included (worst 44.1 ps at
+       SS, ``runs/trunk-layers-eco.rst``)
    * - DR-11
      - M8 runs parallel to the rails and reaches few of them, so rails fed from M9 straps 50 um
        apart drop half the IR budget along the rail alone.
@@ -123,8 +124,8 @@ stays open until its cover has run and passed. The status column says where that
        least one of each rail over every SRAM column, and M8 ties across the core in every row
        middle.
      - sign-off static IR drop at SS with the bump feed points
-     - closed: VDD drops 2.11% and VSS 2.16% on the run of eb7e273
-       (``runs/clock-slew-eco.rst``)
+     - closed: VDD drops 2.11% and VSS 2.16% on the run of c6c447d
+       (``runs/trunk-layers-eco.rst``)
    * - DR-12
      - After ``fabric_rst_n`` rises the synchronizer is still low. A write issued then is
        forgotten by a gated slave and completes with OKAY, and a waiting access ends the same
@@ -134,7 +135,7 @@ stays open until its cover has run and passed. The status column says where that
        with the two-cycle ERROR while the fabric internal reset is asserted or the core is not
        ready, also for an access already waiting.
      - bench ``fabric_reset``, ``bridge_reset_phases``
-     - closed: both pass at commit 8065ca2
+     - closed: both pass at commit 8065ca2 and in the sign-off run of c6c447d
    * - DR-13
      - Raising SS cell delays by 4% in Liberty and then applying a 5% early derate gives early
        cells 0.988 instead of 0.95, which hides about 10 ps of hold on a 250 ps path.
@@ -142,7 +143,7 @@ stays open until its cover has run and passed. The status column says where that
      - At SS the early cell derate is 0.95 / 1.04 (0.913). The late derate stays 1.05.
      - sign-off ``sdc`` and timing at SS
      - closed: sign-off's sdc check and setup and hold at every corner pass on the final
-       database of commit 4af065b
+       database of commit c6c447d
    * - DR-14
      - The synchronizer's asynchronous assertion reaches ``s_axis_tready`` and the clock-gate
        enables untimed, so a sender can see a beat half accepted and a gate can clip a pulse.
@@ -151,6 +152,7 @@ stays open until its cover has run and passed. The status column says where that
        resets, port acceptance and clock-gate enables.
      - bench ``core_reset``, and sign-off ``crossings``
      - closed: core_reset passes, and sign-off's crossings check passes on the final netlist
+       of c6c447d
    * - DR-15
      - A truncated slice whose last decoded point has already left has no last beat left to
        carry the error flag, and a slice that fails on its first point has no beat at all.
@@ -158,4 +160,4 @@ stays open until its cover has run and passed. The status column says where that
      - An error always ends the slice with one extra beat with ``m_axis_tlast``, ``error`` and
        ``no_point`` set and the cause in the tag.
      - bench ``errors``
-     - closed: passes at commit 8065ca2
+     - closed: passes at commit 8065ca2 and in the sign-off run of c6c447d

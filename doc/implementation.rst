@@ -207,7 +207,7 @@ The port budgets count from the mean clock arrival at the registers: an ``s_axis
 leaves 1,111 - 500 - 33 = 578 ps for the wire to the first register, and ``m_axis``
 1,111 - 445 - 33 = 633 ps from the last register.
 
-On the database of the run of 74fbace (``runs/trunk-layers-eco.rst``), with extracted
+On the database of the run of c6c447d (``runs/trunk-layers-eco.rst``), with extracted
 parasitics, sign-off's worst setup slack is +33.4 ps (``s_axis_tvalid`` into the dispatcher
 at SS) and its worst hold slack +10.4 ps (a scan path at FF), over both modes and all three
 corners.
@@ -238,9 +238,12 @@ window of 0.2 um round each trunk pin shape. The trunks are routed there on thei
 routes and must end with no marker against the supply or another trunk. Their wires are
 copied back, held as fixed shapes while the 2,265 nets within reach of them are routed
 again, and then released (``runs/trunk-layers-eco.rst``). While the trunks are held, the
-router does not apply the corner rule of M2 and M3 between them and a wire, so seven of
-those nets end 10 to 20 nm from a stub's corner. They are an open item of
-``signoff/pending``.
+router does not apply the corner rule between them and a wire, so seven of those nets
+ended 10 to 20 nm from a stub's corner. The round therefore runs the router's own check on
+the released database, holds the trunks again with each shape next to such a marker
+widened by the layer's corner spacing, and routes those nets once more. It ends only when
+no marker is left between a trunk and another net and every signal net joins all its pins
+in one piece.
 
 Hand-off
 --------

@@ -18,6 +18,26 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - sixth ECO round with its corner-fault mend, on the 74fbace build, sign-off and own scripts
+     - c6c447d
+     - GDS, sign-off run: SIGNOFF PASS (29 passed); every own script passes, 0 of 164 trunk nets below M6
+     - +33.4 setup (sign-off, both modes, all corners) / met
+     - 0
+     - +10.4 (sign-off, all corners)
+     - 0
+     - 0 router violations; 0 routing faults; no judged DRC class; LVS clean; 216 markers in the router's own check (223 before the mend)
+     - 8,925 (sign-off figure)
+     - ``trunk-layers-eco.rst``
+   * - sixth ECO round with every held stub widened by the corner spacing, on a copy of the b0da886 build
+     - f8496ce (a trial copy of ``flow/trunk_route.py``, not committed)
+     - first repair stopped in the router's third pass on a pin with no access point (DRT-1231)
+     -
+     -
+     -
+     - 0
+     - 941 router violations after the second pass (257 without the widening)
+     -
+     - ``trunk-layers-eco.rst``
    * - sixth ECO round (second form) without the seventh, on the release 1.2 build, sign-off and own scripts
      - 74fbace
      - GDS, sign-off run: SIGNOFF OPEN (27 passed; routing and DRC open on the 7 corner-spacing rows of pending); every own script passes

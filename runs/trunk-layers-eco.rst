@@ -227,8 +227,8 @@ with their lower-layer shapes widened by the corner spacing (20 nm on M2 and M3)
 router does not apply the corner rule to held shapes. The M6 fault inside
 ``clknet_2_0_0_converter_clk`` should be cleared in the trunk round itself. Neither was run.
 
-Result
-------
+Result at 74fbace
+-----------------
 
 At commit 74fbace, with the seventh round taken out and the four corner-spacing rows in
 ``signoff/pending``, ``make THREADS=8 signoff`` in the same build rebuilt the finish stage
@@ -271,3 +271,95 @@ from the trunk round's database, ran ``signoff run`` and the own scripts, and ex
      - open: 7 corner-spacing faults (M2.S.6 and M3.S.6 once each in the deck's windows)
 
 The hand-off views were not built again on this database.
+
+Mend inside the trunk round
+---------------------------
+
+The corner faults are now mended inside stage ``5_8_trunks`` itself (commit a214815), with
+the trunks held throughout, so that the router can never touch a trunk. After the first
+repair and release, the router's own check (``drt::check_drc``, step ``mark``) runs on the
+released database. Step ``rehold`` of ``flow/trunk_route.py`` keeps the markers between a
+trunk and another net, holds the trunks again, and widens each held shape on M2 to M5
+within 0.1 um of such a marker by the layer's corner spacing (20 nm on M2 and M3, 40 nm on
+M4 and M5). The widening stops at the layer's spacing from the supply and from other
+trunks. The other nets are routed again around the held shapes and the trunks released
+once more. The router's spacing to a widened shape then keeps every corner of the new wire
+at least the corner spacing from the real stub. Two checks now end the stage: no marker
+may be left between a trunk and another net (step ``markers``), and every signal net must
+join all its pins in one piece of wire (step ``connect``), which ``design_is_routed`` did
+not test.
+
+Widening every held stub in the first repair was tried first, on a copy. That cost too
+much room beside the stubs: the router's second pass ended at 941 violations against 257
+without the widening (372 of them M4 spacing), and its third pass stopped on a pin with no
+access point::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane.u_fifo.last_pointer\[5\]$_DFFE_PP_/SE does not have access point
+
+So only the shapes next to a marker are widened. On the copy, and then in the flow, the
+mend ran as follows (``build/flow/5_8_trunks.log`` of the run below)::
+
+    markers between a trunk and another net: 7, held shapes widened: 25, nets to route again: 7
+    [INFO FLW-0161] nets routed again around the trunks: 7
+    [INFO FLW-0161] violations after the repair: 0
+    markers between a trunk and another net: 0 ()
+    nets with an open: 0
+    [INFO FLW-0161] trunk nets with more wire below M6 than their pin stubs: 0
+    [INFO FLW-0161] core_clk hold worst slack 7.4 ps
+
+The router's check counts 216 markers in all after the mend, against 223 before. The five
+inside ``clknet_2_0_0_converter_clk`` on M6 are still among them, since the held trunks are
+not routed again, and sign-off does not judge them. The mend added about 12 minutes to the
+stage, which took 48 minutes at 8 threads. Both new checks were seen to fail on a bad input. The
+connectivity step found the four open converter trunks of the seventh round's database
+(``open net clknet_2_1_0_converter_clk: 2 separate groups of wire and pins`` and three
+more), and the marker step found the seven faults on the database before the mend.
+
+On the copy, ``signoff run --only routing,drc,lvs`` passed LVS and reported nothing under
+the four corner-spacing rows, so ``signoff/pending`` was emptied (c6c447d).
+
+Result at c6c447d
+-----------------
+
+``make THREADS=8 signoff`` at c6c447d, in the build that held the database of 74fbace,
+rebuilt the trunk round and the finish stage (every earlier stage kept its content stamp),
+ran ``signoff run`` and the own scripts, and exited 0::
+
+    PASS  routing      6 of 6 items passed, 770 s
+    PASS  drc          3 of 3 items passed, 1011 s
+    PASS  lvs          7 of 7 items passed, 251 s
+    SIGNOFF PASS geometry_decoder: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    [INFO FLW-0083] clock nets above the leaf buffers 164, routed 164
+    [INFO FLW-0086] Clock checks passed at SS.
+    SCAN SHIFT PASS (16 chains, 2556 shift cycles)
+    RESET FOUR-STATE PASS
+
+Every figure of ``runs/signoff.csv`` is that of 74fbace apart from the wire length (540,294
+um against 540,293). Slack, slew, clock and IR figures are the same to the last digit
+reported, and the routed layout picture is the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (eb7e273)
+     - Sixth round (74fbace)
+     - With the mend (c6c447d)
+   * - trunk nets with wire below M6 beyond their stubs
+     - 40 of 164
+     - 0 of 164
+     - 0 of 164
+   * - sign-off setup / hold (ps)
+     - +33.1 / +7.3
+     - +33.4 / +10.4
+     - +33.4 / +10.4
+   * - sign-off routing and DRC
+     - pass
+     - open: 7 corner-spacing faults
+     - pass
+   * - router's own check, markers in all
+     - not run
+     - 223
+     - 216
+

@@ -10,23 +10,23 @@ It is a flat ASAP7 block of about 50,000 cells and 19 SRAMs, for 900 MHz on `cor
 
 ![Routed layout: placed cells in grey, SRAMs in blue, the clock trunks on M6 and M7 in red](runs/final_route.png)
 
-The block is **not signed off**. On the flow of this commit every clock net above the leaf
-buffers is routed on M6 and M7, and every one of the project's own checks passes, but
-`signoff run` ends SIGNOFF OPEN: seven corner-spacing faults on M2 and M3, where another
-net's wire ends 10 to 20 nm from a clock trunk's pin stub, fail its routing and DRC checks.
-`signoff/pending` lists them with their cause. They come from the sixth ECO round
-(`runs/trunk-layers-eco.rst`), which routes the trunks alone on a scratch copy of the
-routed database and then the nets that crowd them. Release 1.2 (tag `v1.2`) stays the
-current release. Its `signoff run` passes, but 40 of its 164 trunk nets have wire below M6.
+The block passes sign-off on the flow of this commit: `make signoff` at c6c447d ended
+SIGNOFF PASS, and every one of the project's own checks passes, the clock check with every
+clock net above the leaf buffers on M6 and M7 included. `signoff/pending` is empty. The
+clock trunks are routed alone on a scratch copy of the routed database in a sixth ECO
+round, which then routes the nets that crowd them and mends any corner-spacing fault left
+at a trunk's pin stub (`runs/trunk-layers-eco.rst`). Release 1.2 (tag `v1.2`) is still the
+latest tagged release, and the hand-off views of `doc/integration.rst` are its own until
+they are built on this database.
 
 ## Targets and measured results
 
-Every figure below comes from the run of commit 74fbace (`runs/trunk-layers-eco.rst`). The
-build folder held the release 1.2 database, and `make signoff` at 8 threads ran the sixth
-ECO round and the finish stage on it, every earlier stage keeping its content stamp, then
-the whole `signoff run` (recorded in `runs/signoff.csv`) and the own scripts. The figures
-of release 1.2 are in the README of tag `v1.2`. Figures
-on SRAM paths rest on the typical-only SRAM views and are estimates.
+Every figure below comes from the run of commit c6c447d (`runs/trunk-layers-eco.rst`). The
+build folder held the database of commit 74fbace, and `make signoff` at 8 threads rebuilt
+the sixth ECO round and the finish stage, every earlier stage keeping its content stamp,
+then ran the whole `signoff run` (recorded in `runs/signoff.csv`) and the own scripts. The
+figures of release 1.2 are in the README of tag `v1.2`. Figures on SRAM paths rest on the
+typical-only SRAM views and are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,7 +44,7 @@ on SRAM paths rest on the typical-only SRAM views and are estimates.
 | Outline: rectangle, 1.6:1, long side east-west, 52% starting utilization | as stated; die at most 35,460 um2 | core 232.74 x 145.26 um (1.602), die 237.06 x 149.58 um = 35,459 um2, 51.99% at the floorplan | sign-off goals, `make check-floorplan` |
 | Layers: signals M1 to M7, power M8 and M9 | no signal above M7 | 0 nets above M7, supply on M8 and M9 only | sign-off routing |
 | Static IR drop at SS, macros at their stated power | at most 2.5% a rail | VDD 2.11% (13.3 mV at the lane 0 point queue), VSS 2.16% (13.6 mV at the lane 2 point queue); 82.5 mW at SS | sign-off ir, power |
-| DRC and LVS | no class beyond a stock block's; clean | **open**: M2.S.6 and M3.S.6 once each in the deck's 72 windows (35,161 markers in stock classes); 3 M2 and 4 M3 corner-spacing faults in sign-off's routing check, no short or open; LVS clean | sign-off drc, lvs, routing |
+| DRC and LVS | no class beyond a stock block's; clean | no judged class in the deck's 72 windows (35,161 markers in stock classes); 0 faults in sign-off's routing check; LVS clean | sign-off drc, lvs, routing |
 | Throughput of the sustained workload | at most 8 core cycles a point | 4.371 cycles a point (16.6 bins a point) | sign-off bench, goals |
 | Size | about 50,000 cells (ceiling 100,000), 19 SRAMs | 53,641 cells synthesized (50,126 without buffers and ties), 74,274 placed, 19 SRAMs | sign-off size, placement |
 | Function, equivalence, crossings, gate level | pass | bench 16 of 16, RTL comparison, equivalence, 2,425 crossings, gate-level bench from four starts: pass | sign-off |
@@ -92,35 +92,27 @@ a stage run at another thread count is built again.
 
 ## Status
 
-Release 1.2 (tag `v1.2`, on commit 4033126) is the current release. Its database passes
-`signoff run` (SIGNOFF PASS), and `make own-checks` fails on the clock check alone, with 40
-of 164 trunk nets below M6. No release is declared on this commit, because neither
-database is signed off and the hand-off views were not built again: `build/handoff/` and
-the figures of `doc/integration.rst` are still those of release 1.2.
+Release 1.2 (tag `v1.2`, on commit 4033126) is the latest tagged release. Its database
+passes `signoff run` (SIGNOFF PASS), and `make own-checks` fails on the clock check alone,
+with 40 of 164 trunk nets below M6. The hand-off views in `build/handoff/` and the figures
+of `doc/integration.rst` are still those of release 1.2.
 
-The flow of this commit adds the sixth ECO round (stage `5_8_trunks`) to release 1.2's.
-`make signoff` at 74fbace, in the build that held the release 1.2 database, ran that
-round, the finish stage, `signoff run` and the own scripts, and exited 0: SIGNOFF OPEN
-(27 checks pass, routing and DRC are open on the rows of `signoff/pending`), and the
-clock, floorplan, scan-shift and four-state checks all pass. A run from an empty build
-folder was not made for this commit.
+The flow of this commit adds the sixth ECO round (stage `5_8_trunks`) to release 1.2's,
+with the mend of corner faults at the trunk stubs inside it. `make signoff` at c6c447d, in
+the build that held the database of 74fbace, rebuilt that round and the finish stage, ran
+`signoff run` and the own scripts, and exited 0: SIGNOFF PASS (29 checks pass), and the
+clock, floorplan, scan-shift and four-state checks all pass.
 
-Closed: the clock trunk layers (`runs/trunk-layers-eco.rst`), the DRC faults at the SRAM
-supply stacks, the VSS drop at the lane 1 FIFO SRAM (now 2.16%), the data slew at SS (a
-third ECO round buffers the 13 slow feed-through flop outputs, `runs/slew-eco.rst`), the
-clock slew at SS, TT and FF on every clock pin, the buffers' inputs above the leaves
-included (`runs/clock-slew-eco.rst`), the hand-off views of release 1.2 with a read-back of
-each, all passing (`doc/integration.rst`), the reset tests that the requirements name and
-the proofs of two surviving mutants (`doc/verification.rst`).
+Closed: the corner-spacing faults at the trunk stubs, the clock trunk layers (both in
+`runs/trunk-layers-eco.rst`), the DRC faults at the SRAM supply stacks, the VSS drop at the
+lane 1 FIFO SRAM (now 2.16%), the data slew at SS (a third ECO round buffers the 13 slow
+feed-through flop outputs, `runs/slew-eco.rst`), the clock slew at SS, TT and FF on every
+clock pin, the buffers' inputs above the leaves included (`runs/clock-slew-eco.rst`), the
+hand-off views of release 1.2 with a read-back of each, all passing (`doc/integration.rst`),
+the reset tests that the requirements name and the proofs of two surviving mutants
+(`doc/verification.rst`).
 
-Open, in `signoff/pending` with its figures and cause:
-
-- Corner spacing at the trunk stubs: 3 faults on M2 and 4 on M3 in sign-off's routing
-  check, two of them also in its DRC windows (M2.S.6, M3.S.6). The sixth round routes
-  the crowding nets again while the trunks are held as special shapes, and the router
-  applies no corner rule between a special shape and a wire. A seventh round that routed
-  the seven nets again cleared them, but it also rerouted five converter trunks around an
-  older fault inside one of them and left four open, so it was taken out of the flow.
+Nothing is open in `signoff/pending`.
 
 RTL freeze: `rtl/` is frozen as of commit f5ce7bb. The one later change (commit 9e65de5)
 makes the RTL assertions wait for the first reset in simulation, and leaves the synthesized
@@ -135,7 +127,7 @@ which AHB-Lite forbids, and the converter's clock-gate enable shows only in `m_a
 while `m_axis_tvalid` is low. The timing models hold one clock-to-output arc per output, so
 hold at the SoC top against them is optimistic where an output also has a much shorter path
 (`s_axis_tready`, see `doc/integration.rst`). Placement was not run at three lanes. The router's own check
-(`drt::check_drc`) finds 223 markers on the sixth round's database that sign-off's routing
+(`drt::check_drc`) finds 216 markers on the sixth round's database that sign-off's routing
 check does not report, 5 of them inside the converter trunk `clknet_2_0_0_converter_clk`
-on M6. The sixth round's test of its result (`design_is_routed`) does not see an open
-inside a net, which only sign-off's LVS and routing checks found on the seventh round.
+on M6. Sign-off's DRC runs the deck on 72 of the die's 360 windows, and the others were not
+run.
