@@ -7,10 +7,10 @@ and 1,496 signal pins on M4, M5 and M6 at its edges. Signals inside the block us
 M7, M8 carries supply ties and M9 the supply straps. These notes give what the SoC top
 needs to place, connect, clock, constrain and power it.
 
-Every figure below comes from the database of the run of commit eb7e273
-(``runs/clock-slew-eco.rst``), and the tables of model against flat timing, the SDC example
-and the read-back counts from ``make handoff`` on it, run in the same clone with the flow
-files of that commit.
+Every figure below comes from the database of the run of commit c6c447d
+(``runs/trunk-layers-eco.rst``), and the tables of model against flat timing, the SDC
+example and the read-back counts from ``make handoff`` on it, run in the same build with
+the flow files of that commit.
 
 Views
 -----
@@ -84,7 +84,7 @@ strap free with 1.0 um all round, the wide-metal spacing of M9. ``flow/handoff.t
 checks every wire, via and supply shape of the database against the openings, and keeps
 any shape of another net blocked, so that an opening never hides block metal. The fourth
 ECO round (``flow/eco_pins.tcl``) keeps other nets' wires out of these openings, and on
-the database of eb7e273 no shape had to be kept. M8 holds the block's supply ties (0.144 um in
+the database of c6c447d no shape had to be kept. M8 holds the block's supply ties (0.144 um in
 every row middle, VDD and VSS in turn) and must not be used by the top over the block.
 The top connects to the M9 straps from above, through V9.
 
@@ -200,7 +200,8 @@ Clocks
 ------
 
 ``core_clk`` enters on the south edge at x 118.380 (M5), next to ``s_axis``, and drives
-a root buffer at the pin and an H-tree on M6 and M7. ``fabric_clk`` enters on the west
+a root buffer at the pin and an H-tree. Every clock net above the leaf buffers of both
+clocks is routed on M6 and M7, apart from its pin stubs. ``fabric_clk`` enters on the west
 edge at y 77.392 (M6) and drives a buffered trunk to the AHB slave and both feed-through
 stages. The two clocks are asynchronous, and every crossing inside the block is
 synchronized.
@@ -214,51 +215,51 @@ synchronized.
      - Reference register, early to late
      - Model, ``min_`` to ``max_clock_tree_path``
    * - ``core_clk``, SS
-     - 250.1
-     - 255.8
-     - 226.8 to 273.5
-     - 215.1 to 299.0
+     - 248.8
+     - 253.6
+     - 225.9 to 271.6
+     - 213.4 to 293.6
    * - ``core_clk``, TT
-     - 195.2
-     - 198.2
-     - 180.9 to 209.5
-     - 165.6 to 228.4
+     - 193.9
+     - 196.0
+     - 179.4 to 208.4
+     - 163.8 to 221.3
    * - ``core_clk``, FF
-     - 169.3
-     - 170.7
-     - 156.9 to 181.7
-     - 143.4 to 197.1
+     - 167.8
+     - 168.4
+     - 155.8 to 179.9
+     - 141.6 to 191.1
    * - ``fabric_clk``, SS
-     - 234.5
-     - 234.5
-     - 213.9 to 255.2
-     - 203.0 to 271.3
+     - 236.1
+     - 236.0
+     - 215.3 to 256.8
+     - 204.9 to 274.1
    * - ``fabric_clk``, TT
-     - 183.1
-     - 183.1
-     - 169.6 to 195.2
-     - 159.2 to 203.1
+     - 184.3
+     - 184.3
+     - 171.3 to 197.3
+     - 160.6 to 205.3
    * - ``fabric_clk``, FF
-     - 158.7
-     - 158.7
-     - 147.2 to 169.6
-     - 140.3 to 173.1
+     - 159.7
+     - 159.7
+     - 147.7 to 169.6
+     - 141.6 to 175.0
 
 The mean over all registers is the reference of the budgets (sign-off's
 ``mean_clock_arrival``). The port registers are those on the worst path of each port, and
-their mean is within 6 ps of it. The reference register is the one that the sign-off SDC
+their mean is within 5 ps of it. The reference register is the one that the sign-off SDC
 counts from, and its early and late arrival carry the 5% OCV derates. These figures
 include the SDC's BUFx4 driving the clock pin. The timing models count from an ideal edge
 at the pin instead, since the top times its own clock buffer up to the pin.
 
 To balance the top, we suggest giving the block's clock pin an edge that leads the top's
-registers that talk to the block by the mean arrival, 250 ps for ``core_clk`` and 235 ps
-for ``fabric_clk`` at SS (195 and 183 at TT, 169 and 159 at FF). A top built by the same
+registers that talk to the block by the mean arrival, 249 ps for ``core_clk`` and 236 ps
+for ``fabric_clk`` at SS (194 and 184 at TT, 168 and 160 at FF). A top built by the same
 tree builder as its own registers sees this through the timing models, which give the
 latency as ``min_`` and ``max_clock_tree_path``. Inside the block, the registers on port
 paths are within 55 ps (``core_clk``) and 83 ps (``fabric_clk``) of the mean by
-construction, and ``make check-clock`` measured 18.8 and 20.6 ps at SS on the database of
-the run of eb7e273.
+construction, and ``make check-clock`` measured 18.0 and 20.4 ps at SS on the database of
+the run of c6c447d.
 
 Timing models
 -------------
@@ -288,55 +289,55 @@ above the model's. All three corners are in ``reports/model_vs_flat.txt``.
      - Clock-to-output late, model / flat
      - Clock-to-output early, model / flat
    * - ``s_axis`` inputs (146)
-     - 235.5 / 304.5
-     - 133.7 / 174.3
+     - 237.2 / 306.0
+     - 131.3 / 172.0
      -
      -
    * - ``m_axis_tready``
-     - 233.8 / 303.6
-     - 96.2 / 141.5
+     - 234.2 / 303.6
+     - 93.5 / 138.8
      -
      -
    * - ``ahb`` inputs (56)
-     - 125.8 / 202.2
-     - 109.7 / 150.0
+     - 122.4 / 198.9
+     - 112.0 / 152.5
      -
      -
    * - ``npu_in`` (544)
-     - 9.0 / 76.4
-     - 106.6 / 146.4
+     - 8.9 / 76.4
+     - 106.6 / 146.3
      -
      -
    * - ``scan_in``, core / fabric
-     - 17.9 / 75.4, -53.5 / 10.5
-     - 107.0 / 150.6, 108.7 / 148.1
+     - 20.2 / 77.5, -55.3 / 8.8
+     - 105.4 / 149.1, 110.3 / 149.7
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 695.3 / 740.9
-     - 691.4 / 405.7
+     - 694.4 / 740.1
+     - 690.6 / 403.9
    * - ``m_axis`` outputs (121 driven)
      -
      -
-     - 562.9 / 601.5
-     - 386.8 / 344.9
+     - 561.6 / 600.3
+     - 384.3 / 343.0
    * - ``ahb`` outputs (34)
      -
      -
-     - 442.9 / 481.5
-     - 363.7 / 331.6
+     - 445.8 / 484.4
+     - 365.4 / 333.3
    * - ``npu_out`` (544)
      -
      -
-     - 534.7 / 587.2
-     - 362.7 / 332.0
+     - 536.9 / 590.5
+     - 365.1 / 334.2
    * - ``scan_out``, core / fabric
      -
      -
-     - 778.7 / 828.3, 567.6 / 609.9
-     - 383.9 / 344.1, 558.1 / 507.2
+     - 775.7 / 825.3, 569.2 / 611.5
+     - 381.6 / 342.3, 560.4 / 509.2
 
 .. list-table:: Models against the flat block at FF (ps)
    :header-rows: 1
@@ -345,44 +346,44 @@ above the model's. All three corners are in ``reports/model_vs_flat.txt``.
      - Hold, model / flat
      - Clock-to-output early, model / flat
    * - ``s_axis`` inputs
-     - 105.6 / 129.6
+     - 103.4 / 127.3
      -
    * - ``m_axis_tready``
-     - 92.6 / 118.1
+     - 90.1 / 115.5
      -
    * - ``ahb`` inputs
-     - 95.0 / 119.2
+     - 97.6 / 121.8
      -
    * - ``npu_in``
-     - 102.0 / 125.6
+     - 102.0 / 125.5
      -
    * - ``scan_in``, core / fabric
-     - 100.4 / 124.4, 90.9 / 114.7
+     - 98.1 / 122.0, 92.1 / 116.0
      -
    * - ``s_axis_tready``
      -
-     - 395.0 / 246.6
+     - 392.3 / 244.8
    * - ``m_axis`` outputs
      -
-     - 235.2 / 217.4
+     - 232.8 / 215.4
    * - ``ahb`` outputs
      -
-     - 218.0 / 205.9
+     - 219.5 / 207.3
    * - ``npu_out``
      -
-     - 220.0 / 208.6
+     - 221.9 / 210.3
    * - ``scan_out``, core / fabric
      -
-     - 231.6 / 215.1, 327.4 / 308.3
+     - 229.5 / 213.3, 328.9 / 309.8
 
 Note that a model has one clock-to-output arc for each output, the longest path, and it
 serves for hold as well. Where an output also has a much shorter path, the top's hold
 check against the model is optimistic. ``s_axis_tready`` is the case here: its earliest
-change comes 405.7 ps after the edge at SS in flat timing (246.6 at FF), but 691.4 ps
-(395.0) in the model. For the other output groups the early figures differ by at most
-51 ps at SS and 20 ps at FF. For hold at the top we recommend flat timing with
+change comes 403.9 ps after the edge at SS in flat timing (244.8 at FF), but 690.6 ps
+(392.3) in the model. For the other output groups the early figures differ by at most
+51 ps at SS and 19 ps at FF. For hold at the top we recommend flat timing with
 ``geometry_decoder.v`` and the SPEF, or else those differences as hold margin against the
-model (286 ps at SS and 148 ps at FF on ``s_axis_tready``).
+model (287 ps at SS and 148 ps at FF on ``s_axis_tready``).
 
 None of the port paths starts or ends at an SRAM (the first and last sequential cells of
 every port are flops), so these figures do not rest on the SRAM views. The block's
@@ -414,13 +415,13 @@ and writes the same constraints with numbers, one file for each mode and corner.
 line says that it is generated and by which script. The exceptions keep their comments,
 so each one carries its reason. For example, at SS the ``s_axis`` inputs read::
 
-   set_input_delay -clock core_clk -max 773.45 [get_ports {s_axis_tdata[*] ...}]
-   set_input_delay -clock core_clk -min 226.77 [get_ports {s_axis_tdata[*] ...}]
+   set_input_delay -clock core_clk -max 771.63 [get_ports {s_axis_tdata[*] ...}]
+   set_input_delay -clock core_clk -min 225.94 [get_ports {s_axis_tdata[*] ...}]
 
-that is the 500 ps budget plus the reference register's late arrival (273.45 ps), and
+that is the 500 ps budget plus the reference register's late arrival (271.63 ps), and
 0 plus its early arrival. Outputs subtract the arrival in the same way. With these
 numbers OpenSTA, in a session that cannot reach ``/opt/signoff``, gives every port's worst
-setup and hold slack within 0.006 ps of the sign-off SDC, at all three corners and in both
+setup and hold slack within 0.005 ps of the sign-off SDC, at all three corners and in both
 modes, and ``check_setup`` says nothing that it did not say with the sign-off SDC. In
 function mode it lists only the reset pins, which have a maximum delay and no input
 delay. In shift mode it also lists 10,151 unconstrained endpoints, the same with both
@@ -500,7 +501,7 @@ VDD and 445 VSS feed points where a pad's straps cross its M8 ties
      - 37.29, 87.29, 137.29
 
 The block's limit is 2.5% static drop on each rail at SS (0.63 V, 82.5 mW), measured from
-those pads. Sign-off read VDD 2.11% and VSS 2.16% on the database of eb7e273. The drop in the top's own grid
+those pads. Sign-off read VDD 2.11% and VSS 2.16% on the database of c6c447d. The drop in the top's own grid
 and bumps up to the pads comes on top of the block's. A top whose bumps do not land on
 these points must feed the straps as densely, or the block's drop rises.
 
@@ -518,11 +519,9 @@ What the views do not model
 * The SPEF has one extraction corner. SS and FF differ only in the Liberty that reads it.
 * The LEF has no antenna values on its pins, so the top's antenna repair does not see the
   gate area behind them.
-* The block is not signed off. On release 1.2, whose views these are, ``signoff run``
-  passes, but the project's own clock check fails on trunk wire below M6. The flow after
-  it puts every trunk on M6 and M7, and its ``signoff run`` is open on seven
-  corner-spacing faults at trunk stubs (``signoff/pending``). No view was built from that
-  database.
+* The block's sign-off run of c6c447d passes (SIGNOFF PASS). Its DRC ran the deck on 72
+  of the die's 360 windows, as sign-off does by default, and the other windows were not
+  checked.
 
 Kit tightening
 --------------
@@ -544,7 +543,7 @@ it loses the aging that the SS model carries. The SRAM views are not touched.
 Read-back results
 -----------------
 
-These come from ``make handoff`` on the database of eb7e273, and every read-back passed.
+These come from ``make handoff`` on the database of c6c447d, and every read-back passed.
 On the release 1.0 database the LEF check had failed on four pins (``npu_in[477]``,
 ``npu_in[530]``, ``s_axis_tkeep[8]``, ``scan_out[13]``), beside each of which another
 net's wire ran within 72 nm along the edge. The fourth ECO round moved those wires.
@@ -577,7 +576,7 @@ net's wire ran within 72 nm along the edge. The fourth ECO round moved those wir
    * - SDC, both modes, SS, TT, FF
      - OpenSTA without ``/opt/signoff``
      - reads without error, ``check_setup`` as with the sign-off SDC, port slacks within
-       0.006 ps of sign-off
+       0.005 ps of sign-off
    * - Timing models
      - OpenROAD (``read_liberty`` after writing), ``flow/handoff_compare.py``
      - every port a pin, arcs on 1,480 data ports, compared above

@@ -15,9 +15,9 @@ SIGNOFF PASS, and every one of the project's own checks passes, the clock check 
 clock net above the leaf buffers on M6 and M7 included. `signoff/pending` is empty. The
 clock trunks are routed alone on a scratch copy of the routed database in a sixth ECO
 round, which then routes the nets that crowd them and mends any corner-spacing fault left
-at a trunk's pin stub (`runs/trunk-layers-eco.rst`). Release 1.2 (tag `v1.2`) is still the
-latest tagged release, and the hand-off views of `doc/integration.rst` are its own until
-they are built on this database.
+at a trunk's pin stub (`runs/trunk-layers-eco.rst`). `make handoff` on that database
+wrote the views for the SoC and read each one back (`doc/integration.rst`). Release 1.2
+(tag `v1.2`) is still the latest tagged release.
 
 ## Targets and measured results
 
@@ -94,21 +94,21 @@ a stage run at another thread count is built again.
 
 Release 1.2 (tag `v1.2`, on commit 4033126) is the latest tagged release. Its database
 passes `signoff run` (SIGNOFF PASS), and `make own-checks` fails on the clock check alone,
-with 40 of 164 trunk nets below M6. The hand-off views in `build/handoff/` and the figures
-of `doc/integration.rst` are still those of release 1.2.
+with 40 of 164 trunk nets below M6.
 
 The flow of this commit adds the sixth ECO round (stage `5_8_trunks`) to release 1.2's,
 with the mend of corner faults at the trunk stubs inside it. `make signoff` at c6c447d, in
 the build that held the database of 74fbace, rebuilt that round and the finish stage, ran
 `signoff run` and the own scripts, and exited 0: SIGNOFF PASS (29 checks pass), and the
-clock, floorplan, scan-shift and four-state checks all pass.
+clock, floorplan, scan-shift and four-state checks all pass. `make handoff` in the same
+build then wrote the hand-off views from that database, and every read-back passed.
 
 Closed: the corner-spacing faults at the trunk stubs, the clock trunk layers (both in
 `runs/trunk-layers-eco.rst`), the DRC faults at the SRAM supply stacks, the VSS drop at the
 lane 1 FIFO SRAM (now 2.16%), the data slew at SS (a third ECO round buffers the 13 slow
 feed-through flop outputs, `runs/slew-eco.rst`), the clock slew at SS, TT and FF on every
 clock pin, the buffers' inputs above the leaves included (`runs/clock-slew-eco.rst`), the
-hand-off views of release 1.2 with a read-back of each, all passing (`doc/integration.rst`),
+hand-off views with a read-back of each, all passing (`doc/integration.rst`),
 the reset tests that the requirements name and the proofs of two surviving mutants
 (`doc/verification.rst`).
 
