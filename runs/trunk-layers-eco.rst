@@ -335,6 +335,17 @@ ran ``signoff run`` and the own scripts, and exited 0::
     SCAN SHIFT PASS (16 chains, 2556 shift cycles)
     RESET FOUR-STATE PASS
 
+Its worst paths and its IR, routing and DRC items (``report.json`` of the run)::
+
+    setup/func/SS    0.033367 ns, s_axis_tvalid to u_dispatcher.skid_data[98]$_DFFE_PP_/D
+    hold/func/FF     0.010415 ns, u_output_fifo.spare_word[49]$_DFFE_PP_/QN to m_axis_tdata[41]$_DFFE_PP_/SI
+    setup/shift/SS   0.3419 ns, access_address[11]$_DFFE_PP_/QN to context_write_data[34]$_DFFE_PP_/D
+    drop/VDD         2.1056 % (at most 2.5), 13.3 mV at g_lane[0].u_lane.u_queue.u_sram.u_macro (20.579, 136.608)
+    drop/VSS         2.1635 % (at most 2.5), 13.6 mV at g_lane[2].u_lane.u_queue.u_sram.u_macro (157.1, 136.224)
+    routing opens    0 of 76322 signal nets open
+    routing rules    0 violations
+    drc deck         ran 258 rules; 35,161 markers in 21 stock classes, none judged, on 72 of 360 windows
+
 Every figure of ``runs/signoff.csv`` is that of 74fbace apart from the wire length (540,294
 um against 540,293). Slack, slew, clock and IR figures are the same to the last digit
 reported, and the routed layout picture is the same file.
