@@ -7,10 +7,10 @@ and 1,496 signal pins on M4, M5 and M6 at its edges. Signals inside the block us
 M7, M8 carries supply ties and M9 the supply straps. These notes give what the SoC top
 needs to place, connect, clock, constrain and power it.
 
-Every figure below comes from the database of the run of commit c6c447d
-(``runs/trunk-layers-eco.rst``), and the tables of model against flat timing, the SDC
-example and the read-back counts from ``make handoff`` on it, run in the same build with
-the flow files of that commit.
+The views are those of release 1.3. Every figure below comes from the database of the run
+of commit c6c447d (``runs/trunk-layers-eco.rst``), and the tables of model against flat
+timing, the SDC example and the read-back counts from ``make handoff`` on it, run in the
+same build with the flow files of that commit.
 
 Views
 -----

@@ -18,6 +18,16 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - release 1.3: ``signoff run --release`` on the database of c6c447d
+     - 6433bfd
+     - sign-off run with the release bars: SIGNOFF PASS (30 passed, record 19 of 19)
+     - as in the row below
+     - 0
+     - as in the row below
+     - 0
+     - as in the row below
+     - 8,925 (sign-off figure)
+     - ``trunk-layers-eco.rst``
    * - sixth ECO round with its corner-fault mend, on the 74fbace build, sign-off and own scripts
      - c6c447d
      - GDS, sign-off run: SIGNOFF PASS (29 passed); every own script passes, 0 of 164 trunk nets below M6

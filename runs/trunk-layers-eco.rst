@@ -374,3 +374,17 @@ reported, and the routed layout picture is the same file.
      - 223
      - 216
 
+Release 1.3
+-----------
+
+The commits after c6c447d change records and documents only. ``make handoff`` in the same
+build wrote the hand-off views from the database of c6c447d, and every read-back passed
+(``doc/integration.rst``). ``signoff run signoff/geometry_decoder.toml --release`` at
+6433bfd, on the same database, then ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS geometry_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff/pending`` is empty, so the release bars had no open item to refuse. The next
+commit adds these records and is tagged ``v1.3``.
+

@@ -10,14 +10,14 @@ It is a flat ASAP7 block of about 50,000 cells and 19 SRAMs, for 900 MHz on `cor
 
 ![Routed layout: placed cells in grey, SRAMs in blue, the clock trunks on M6 and M7 in red](runs/final_route.png)
 
-The block passes sign-off on the flow of this commit: `make signoff` at c6c447d ended
-SIGNOFF PASS, and every one of the project's own checks passes, the clock check with every
-clock net above the leaf buffers on M6 and M7 included. `signoff/pending` is empty. The
+The block is signed off as release 1.3 (tag `v1.3`): `make signoff` at c6c447d ended
+SIGNOFF PASS, `signoff run --release` passes on the same database, and every one of the
+project's own checks passes, the clock check with every clock net above the leaf buffers
+on M6 and M7 included. `signoff/pending` is empty. The
 clock trunks are routed alone on a scratch copy of the routed database in a sixth ECO
 round, which then routes the nets that crowd them and mends any corner-spacing fault left
 at a trunk's pin stub (`runs/trunk-layers-eco.rst`). `make handoff` on that database
-wrote the views for the SoC and read each one back (`doc/integration.rst`). Release 1.2
-(tag `v1.2`) is still the latest tagged release.
+wrote the views for the SoC and read each one back (`doc/integration.rst`).
 
 ## Targets and measured results
 
@@ -92,16 +92,19 @@ a stage run at another thread count is built again.
 
 ## Status
 
-Release 1.2 (tag `v1.2`, on commit 4033126) is the latest tagged release. Its database
-passes `signoff run` (SIGNOFF PASS), and `make own-checks` fails on the clock check alone,
-with 40 of 164 trunk nets below M6.
+Release 1.3 (tag `v1.3`) is the current release. Its database, built by `make signoff`
+at c6c447d, passes `signoff run` (SIGNOFF PASS, 29 checks) and `signoff run --release` at
+6433bfd (30 checks, the record check comparing every figure with `runs/signoff.csv`),
+and `make own-checks` passes. Release 1.2 (tag `v1.2`) had 40 of 164 trunk nets below
+M6.
 
 The flow of this commit adds the sixth ECO round (stage `5_8_trunks`) to release 1.2's,
 with the mend of corner faults at the trunk stubs inside it. `make signoff` at c6c447d, in
 the build that held the database of 74fbace, rebuilt that round and the finish stage, ran
 `signoff run` and the own scripts, and exited 0: SIGNOFF PASS (29 checks pass), and the
 clock, floorplan, scan-shift and four-state checks all pass. `make handoff` in the same
-build then wrote the hand-off views from that database, and every read-back passed.
+build then wrote the hand-off views from that database, and every read-back passed. The
+release was tagged before a rebuild of c6c447d from an empty build folder had ended.
 
 Closed: the corner-spacing faults at the trunk stubs, the clock trunk layers (both in
 `runs/trunk-layers-eco.rst`), the DRC faults at the SRAM supply stacks, the VSS drop at the
