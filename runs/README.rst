@@ -18,6 +18,16 @@ Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - rebuild of c6c447d from an empty build folder in a clean clone, sign-off and own scripts
+     - c6c447d
+     - GDS, sign-off run: SIGNOFF PASS (28 passed, lock not applicable in a clone); every own script passes
+     - every figure of ``runs/signoff.csv`` as in the row below; final DEF identical
+     - 0
+     - as in the row below
+     - 0
+     - as in the row below
+     - 8,925 (sign-off figure)
+     - ``trunk-layers-eco.rst``
    * - release 1.3: ``signoff run --release`` on the database of c6c447d
      - 6433bfd
      - sign-off run with the release bars: SIGNOFF PASS (30 passed, record 19 of 19)

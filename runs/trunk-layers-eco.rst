@@ -388,3 +388,21 @@ build wrote the hand-off views from the database of c6c447d, and every read-back
 ``signoff/pending`` is empty, so the release bars had no open item to refuse. The next
 commit adds these records and is tagged ``v1.3``.
 
+Rebuild from an empty build folder
+----------------------------------
+
+``make THREADS=8 signoff`` at c6c447d in a clean clone with an empty build folder ran
+from 22:02 to 01:55, the machine shared with the runs above (synthesis to the clock tree 15
+minutes, global and detailed route 46, the first five ECO rounds 97, the trunk round 48,
+finish 3, ``signoff run`` and the own scripts about 25). It ended::
+
+    SIGNOFF PASS geometry_decoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    [INFO FLW-0086] Clock checks passed at SS.
+    SCAN SHIFT PASS (16 chains, 2556 shift cycles)
+    RESET FOUR-STATE PASS
+
+The lock check is not applicable in a clone. Its ``runs/signoff.csv`` equals the committed
+one, and its ``5_7_clock.odb``, ``5_8_trunks.odb`` and ``6_final.def`` equal those of the
+kept build byte for byte, so the release database is rebuilt exactly from the committed
+files. This run ended after the tag ``v1.3``.
+

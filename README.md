@@ -103,8 +103,11 @@ with the mend of corner faults at the trunk stubs inside it. `make signoff` at c
 the build that held the database of 74fbace, rebuilt that round and the finish stage, ran
 `signoff run` and the own scripts, and exited 0: SIGNOFF PASS (29 checks pass), and the
 clock, floorplan, scan-shift and four-state checks all pass. `make handoff` in the same
-build then wrote the hand-off views from that database, and every read-back passed. The
-release was tagged before a rebuild of c6c447d from an empty build folder had ended.
+build then wrote the hand-off views from that database, and every read-back passed. A
+rebuild of c6c447d in a clean clone with an empty build folder, also at 8 threads, ended
+SIGNOFF PASS (28 checks, the lock check not applicable in a clone) with every own check
+passing, after the release was tagged. It gave a `runs/signoff.csv` equal to the committed
+one and a final DEF equal byte for byte (`runs/trunk-layers-eco.rst`).
 
 Closed: the corner-spacing faults at the trunk stubs, the clock trunk layers (both in
 `runs/trunk-layers-eco.rst`), the DRC faults at the SRAM supply stacks, the VSS drop at the
