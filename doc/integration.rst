@@ -189,7 +189,7 @@ edge at its registers.
      - 30% of the period
      - 30% of the period
 
-In shift mode the other ports are held to 445 ps each way. ``core_rst_n`` and
+In shift mode the other ports keep their function-mode budgets. ``core_rst_n`` and
 ``fabric_rst_n`` are asynchronous and only bounded to one period of their clock.
 
 The budgets carry the block's setup uncertainty (33 ps on ``core_clk``, 50 ps on

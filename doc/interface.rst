@@ -27,6 +27,8 @@ Clocks and resets
      - in
      - Fabric domain reset, active low, asynchronous at the pin.
 
+In function mode ``core_clk`` must run at least as fast as ``fabric_clk``.
+
 Each reset pin feeds a three-flop synchronizer in its own domain that asserts at once and
 releases on the third rising edge after the pin rises, followed by two plain flops. The
 second plain flop is the domain's internal reset. It drives every synchronous reset, the
@@ -44,8 +46,9 @@ internal reset then lasts at least four edges. One edge clears every register wi
 synchronous reset and every clock-gate latch sees its enable forced high. The deepest
 control pipeline (the dispatcher's two stages to the lane FIFOs) is cleared by the same
 edge, because every stage's valid flop has a synchronous reset. The register bridge does
-not need a longer pulse, because each side waits for the other's handshake signal to be
-low before it starts a new access (see Register bridge below). Longer resets behave the same.
+not need a longer pulse, because the core side finishes any access that it has started
+well within the six fabric cycles for which a fabric reset keeps the request low. Longer
+resets behave the same.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -60,9 +63,10 @@ core is ready again (below).
 
 A fabric reset clears the fabric side of the register bridge. The core keeps decoding.
 AHB accesses whose address phase falls while the fabric's internal reset is asserted end
-with ERROR. An access still waiting on the edge where the internal reset asserts also ends
-with ERROR. The
-feed-through flops have no reset, so they keep passing data while ``fabric_clk`` runs.
+with ERROR, and so does an address phase on the edge where the internal reset asserts or
+releases. An access still waiting after the edge where the internal reset asserts also
+ends with ERROR. One whose answer arrives on that edge ends with OKAY. The feed-through
+flops have no reset, so they keep passing data while ``fabric_clk`` runs.
 
 An access that ends with ERROR may or may not have been carried out. One that ends with
 OKAY was carried out exactly once.
@@ -214,11 +218,13 @@ AHB-Lite slave (west, fabric clock)
      - 32
      - Read data, valid in the last cycle of a read's data phase.
 
-Every access crosses to the core domain and back, so a data phase waits about ten fabric
-cycles. The slave answers every address phase, also while the fabric or core is in reset
-(then with ERROR), because an AHB-Lite slave cannot refuse one. Its address-phase register and
-response state have no reset: they depend only on the bus and clear themselves within two
-cycles of an idle bus.
+Every access crosses to the core domain and back. At the rated clocks a data phase that
+the core answers has 6 to 10 wait cycles before its OKAY or its two ERROR cycles. The
+slave answers every address phase, also while the fabric or core is in reset (then with
+ERROR), because an AHB-Lite slave cannot refuse one. Its address-phase register and
+response state have no reset. On an idle bus they are idle two cycles after the fabric's
+internal reset asserts, so from a power-up with ``fabric_rst_n`` low they are idle by the
+fourth fabric edge.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -233,7 +239,7 @@ acknowledge is seen low.
 The core side keeps a core-ready flag, which the fabric side synchronizes. The flag falls
 with the core's internal reset and rises once the core side has left reset and has seen the
 request low. While the fabric side sees it low, every access ends with ERROR. Counted from
-the release of the core's internal reset, the flag reaches the fabric side within four
+the release of the core's internal reset, the flag reaches the fabric side within five
 fabric cycles, so an access whose address phase comes 32 fabric cycles after the core pin
 rises is always carried out. After its own reset the fabric side raises no request until it
 sees the acknowledge low. Neither rule lengthens a reset: the first access after the
@@ -265,8 +271,9 @@ Register and table map
      - read
      - 0x100
      - Bits 3 to 0: lane busy (a slice is open in the lane, or its FIFO or point queue is not
-       empty). Bit 8: no point is inside the block (point queues, converter and output FIFO
-       empty).
+       empty). A slice is open from the cycle the dispatcher hands the lane its first beat.
+       Bit 8: the point queues, converter and output FIFO are empty. An error end still
+       inside clears it.
    * - 0x000C
      - ``ERRORS``
      - read, write 1 to clear
@@ -276,7 +283,9 @@ Register and table map
      - ``SLICES``
      - read
      - 0
-     - Slices ended, with or without error, modulo 2^32.
+     - Slices ended, with or without error, modulo 2^32. A slice counts when its lane ends
+       it, before its last beat leaves on ``m_axis``, so ``SLICES`` can run ahead of the
+       beats taken.
    * - 0x0014
      - ``POINTS``
      - read
@@ -302,9 +311,9 @@ A 64-bit table word is written as two accesses. A write to the low half (address
 goes into a holding register. A write to the high half writes the table word from the
 holding register and the new data. The holding register is shared by all tables, so a
 table word must be written low half first, and nothing else should write a low half in
-between. Tables cannot be read: a read of a table address ends with ERROR, and so does any
-access to an unmapped or unaligned address, a write to a read-only register, or a size other
-than a word. Such an access is not carried out. Register bits not listed read as zero.
+between. A core reset leaves the holding register as it was. Tables cannot be read: a read
+of a table address ends with ERROR, and so does any access to an unmapped or unaligned
+address, a write to a read-only register, or a size other than a word. Such an access is not carried out. Register bits not listed read as zero.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +329,9 @@ Order where requests meet
        between slices.
    * - Context-set write while lanes decode
      - The write takes every lane's context-store write port for one cycle and each lane's
-       bin loop waits that cycle. A slice uses the set as it was when the slice started.
+       bin loop waits that cycle. A slice uses the set as it was when its lane began
+       decoding it. That can be well after its first beat was accepted, so software should
+       change a set only while no slice is in the block.
    * - ``CONTROL.enable`` cleared during traffic
      - Slices already started finish. No new slice starts.
    * - ``ERRORS`` write 1 to clear in the cycle a lane sets the same bit

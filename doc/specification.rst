@@ -13,8 +13,8 @@ The block is one flat sign-off level, ``geometry_decoder``, on ASAP7. It runs at
 ``core_clk`` and 600 MHz on ``fabric_clk`` at SS, 0.63 V, 100 C with end-of-life aging.
 Ports, registers, ordering rules and reset behaviour are in :doc:`interface`. This document
 defines the coded format and the decoder's arithmetic exactly, so that the reference model in
-``model/``, the RTL and the testbench can be built from it, and then derives the floorplan,
-clocking and power plan.
+``model/``, the RTL and the testbench can be built from it. The floorplan, clocking and
+power plan are derived in :doc:`implementation`.
 
 Data flow
 ---------
@@ -31,6 +31,9 @@ converter, which takes one point every two cycles, keeps up.
 
 Slice format
 ------------
+
+The format follows the predictive-tree method of the MPEG geometry point-cloud standard,
+but it is not that standard's bitstream. An encoder must write it as defined here.
 
 A slice is a whole number of bytes, delimited by ``s_axis_tlast``. Byte 0 of a beat is
 ``s_axis_tdata[7:0]``. Bits are read most significant bit first within each byte, bytes in
@@ -202,7 +205,8 @@ copy. Initial set ``s`` word ``e`` lives at word address ``8 s + e``. The workin
 ``64 + e``. When a slice starts, the lane copies the five words of set ``context_set`` to the
 working copy, and every context of the slice is then read and written there. Before any
 table write, the initial sets are unknown, so software must write every word of every set
-that it uses (the nominal start value of every context is 512).
+that it uses (the nominal start value of every context is 512). Every initial context must
+lie within 16 to 1008.
 
 Errors
 ------
@@ -226,12 +230,13 @@ A lane ends a slice early in three cases:
      - 2
      - an Exp-Golomb prefix reaches 16 ones
 
-The node that was being decoded is dropped. The lane then sends one extra beat with
-``m_axis_tlast`` high and the error and no-point bits of the tag set (see :doc:`interface`),
-discards the rest of the slice as it arrives, and sets the sticky bits in ``ERRORS``. Points
-that were complete before the error have already left or leave normally, without
-``m_axis_tlast``. A slice that ends normally leaves no spare bytes to worry about: whatever
-follows the last bin, up to ``s_axis_tlast``, is discarded.
+A bin that meets two causes reports truncated. The node that was being decoded is dropped.
+The lane then sends one extra beat with ``m_axis_tlast`` high and the error and no-point
+bits of the tag set (see :doc:`interface`), discards the rest of the slice as it arrives,
+and sets the sticky bits in ``ERRORS``. Points that were complete before the error have
+already left or leave normally, without ``m_axis_tlast``. A slice that ends normally leaves
+no spare bytes to worry about: whatever follows the last bin, up to ``s_axis_tlast``, is
+discarded.
 
 Spherical to Cartesian conversion
 ---------------------------------
